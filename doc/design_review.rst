@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working
+concrete cases through it. A second reading of the plan found four more cases (R11 to
+R14). Each row gives the failing case, its severity, the fix now in the specification,
+and the test or run that covers it. Bench runs are named by their plusargs
+(``tb/coua_eqa_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With an XNOR product the correlator counted negative products, so a
+       positively correlated first postcursor gave C = -4,915 instead of +4,915 and
+       c[5] ran to +clamp.
+     - high
+     - The product is e XOR s, and C[k] = 2P - N over the valid products.
+     - ``model/test_model.py`` polarity case; bench run ``test=workload`` (c[5]
+       converges toward the value that cancels the postcursor, C[k] checked against
+       the model)
+   * - R2
+     - A readback during capture could meet the write of the same row and return old,
+       new or mixed bits.
+     - high
+     - Readback is served only while the engine is idle with ``hold`` set and a
+       complete snapshot, otherwise SLVERR.
+     - bench run ``test=readback``
+   * - R3
+     - With synchronous resets the AXI readies stayed 1, so a write completed on the
+       edge that reset the slave. A divider held in reset stopped ``clk_cfg``, so its
+       registers never saw reset.
+     - high
+     - AXI ready and valid outputs and ``cfg_irq`` are gated by an asynchronously
+       cleared enable. The divider leaves reset four core cycles before the rest.
+     - bench run ``test=core_reset``; four-state reset simulation
+   * - R4
+     - A stale ``done`` from before a core reset ended the next capture at once.
+     - high
+     - Requests rise only after the synchronized acknowledge reads 0, acknowledge
+       synchronizers reset to 1, and the rx side abandons a capture when ``arm``
+       falls early.
+     - bench run ``test=core_reset`` (reset as ``arm`` falls, and during a commit)
+   * - R5
+     - ``cfg_phase`` budgeted on ``clk_cfg`` arrived after the next ``clk_core`` edge,
+       so the integrator ran its master in anti-phase.
+     - high
+     - ``cfg_phase`` is a ``clk_core`` port register, 470 ps / 0 ps.
+     - sign-off timing of ``cfg_phase`` in ``func``; every bench run clocks its AXI
+       master by ``cfg_phase``
+   * - R6
+     - A holdoff written during a capture could be sampled mid-change, and the
+       software trigger crossed without a synchronizer.
+     - medium
+     - Settings are shadowed when ``arm`` rises. The trigger is a level through its
+       own synchronizer. A trigger during rx reset returns SLVERR.
+     - bench runs ``test=settings`` and ``test=rx_reset``; sign-off crossings
+   * - R7
+     - Leak toward zero by a fixed step dithered c = +1 to -1, and a 10-bit
+       intermediate at c = -510, step 4 wrapped to +510.
+     - medium
+     - 12-bit update, leak as sgn(c) max(|c| - leak, 0), clamp 0 to 511, then 10 bits.
+     - ``model/test_model.py``; bench run ``test=lms_limits``
+   * - R8
+     - Five macros at a 35.6 um pitch need 176 um, more than a short 2:1 core offers.
+     - medium
+     - Macro pitch derived from the frozen height, three columns below about
+       4,800 um2 of cells.
+     - ``scripts/check_floorplan.py`` in CI
+   * - R9
+     - In ``shift`` one clock reaches all three trees from the south edge, adding 60
+       to 100 ps to trees that may each use 350 ps.
+     - medium
+     - Functional trees built to about 250 ps at SS and balanced against each other.
+     - own skew and insertion script in both modes; sign-off hold in ``shift``
+   * - R10
+     - The commit latency counted only the best case, 5.65 ``clk_rx`` cycles in the
+       worst.
+     - medium
+     - Request raised in the cycle of the bank copy, 0.3 ns bound on its net, four
+       edges counted.
+     - bench run ``test=latency``; the 0.3 ns bound in sign-off timing
+   * - R11
+     - A snapshot readback during correlation would take the macros' only read port
+       from the row reader, putting a wrong row into the totals, or return the wrong
+       row with OKAY.
+     - high
+     - Readback needs the engine idle (not only ``done``), otherwise SLVERR, and the
+       next ``arm`` waits for an accepted readback to finish.
+     - bench run ``test=readback``
+   * - R12
+     - After a core reset the ``clk_cfg`` registers kept a stale ``cfg_awready`` = 1
+       while the divider was stopped, and it returned to the pin four core cycles
+       before the slave left reset, so a write was lost.
+     - high
+     - The AXI outputs are gated by a ``clk_cfg`` register that the reset clears
+       asynchronously and that is set only after the slave's own reset has ended.
+     - bench run ``test=core_reset`` (master holds ``cfg_awvalid`` through the
+       reset); four-state reset simulation
+   * - R13
+     - An rx reset asserted just before a commit edge reached the 361 port registers
+       at different times, so the FFE could load a mixture of zero and new
+       coefficients.
+     - high
+     - Two plain ``clk_rx`` registers follow the reset synchronizer, so assertion is
+       timed and reaches every port register on one edge.
+     - sign-off setup timing of the reset's assertion; bench run ``test=rx_reset``
+   * - R14
+     - A ``cfg_phase`` register that copied the divider's enable was high one core
+       cycle late, so a master using it directly as a clock-gate enable lost writes.
+     - medium
+     - ``cfg_phase`` loads from the enable register's next state.
+     - every bench run (the master uses ``cfg_phase`` directly)

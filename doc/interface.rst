@@ -1,0 +1,504 @@
+Coua-EQA interface
+==================
+
+Coua-EQA is seen by three neighbours: the lane's receive DSP on the west edge, the
+analog front end on the north edge, and the switch's control processor through a
+32-bit AXI4-Lite slave on the south edge. This document gives every port and register,
+the effect of each reset, and the outcome wherever two requests meet on one address
+or resource. It is written so that a testbench can be built from it alone.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period timed
+     - Source and relation
+   * - ``clk_rx``
+     - 830.08 MHz
+     - 1.2044 ns
+     - DSP's divided recovered clock, asynchronous to ``clk_core``
+   * - ``clk_core``
+     - 1.0625 GHz
+     - 0.9411 ns
+     - switch core PLL
+   * - ``clk_cfg``
+     - 531.25 MHz
+     - 1.8823 ns
+     - made inside the block from ``clk_core`` by a clock gate, rises on every
+       second ``clk_core`` rising edge
+   * - ``scan_clk``
+     - 100 MHz
+     - 10 ns
+     - tester, used only while ``test_mode`` is 1
+
+The AXI4-Lite ports are timed on ``clk_cfg``, which is not an output of the block.
+``cfg_phase`` tells the integrator which ``clk_core`` edges are ``clk_cfg`` edges: it
+is high exactly in the ``clk_core`` cycles that end on a ``clk_cfg`` rising edge. Use
+it directly, without another register, as the enable of a clock gate on ``clk_core``
+for the AXI master. The master is then clocked on the next ``clk_core`` edge, which
+is a ``clk_cfg`` edge.
+
+Both resets are active low and asserted asynchronously at the port. Inside the block
+each passes a two-stage synchronizer and two more registers, so assertion and release
+are both timed against the domain's clock. All counts below are of rising edges of the
+domain's clock and may be one more when the port changes close to an edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Logic enters reset
+     - Logic leaves reset
+     - Effect of this reset alone
+   * - ``rx_rst_n``
+     - on the 2nd ``clk_rx`` edge after the fall
+     - on the 4th ``clk_rx`` edge after the rise
+     - A capture in progress is abandoned and ``done`` falls. Nothing is written to
+       the snapshot memory and the DSP inputs are ignored. ``dsp_coef`` is cleared to
+       zero and ``dsp_coef_commit`` is held low. The core side sees
+       ``STATUS.rx_in_reset`` and starts no capture or commit until it falls. An
+       iteration that is waiting for a capture or a commit continues once the rx
+       logic leaves reset, with a complete fresh capture or a complete commit.
+   * - ``core_rst_n``
+     - AXI ready and valid outputs and ``cfg_irq`` low at once; the ``clk_cfg``
+       divider stops on the 2nd ``clk_core`` edge after the fall, the rest of the
+       core logic enters reset on the same edge
+     - the divider restarts on the 4th ``clk_core`` edge after the rise, the other
+       ``clk_core`` and ``clk_cfg`` registers leave reset 4 ``clk_core`` cycles later,
+       and the AXI outputs return on the first ``clk_cfg`` edge after that
+     - Every register of the adaptation engine, the AXI slave and the register file
+       returns to its reset value. An iteration in progress is abandoned. The rx side
+       sees ``arm`` fall and abandons its capture. ``dsp_coef`` keeps the last
+       committed set. A commit in flight either completes with the whole commit bank
+       or does not happen, because the commit bank has no reset and does not change
+       until the rx side has acknowledged.
+   * - ``test_mode`` = 1
+     - 
+     - 
+     - Both synchronized resets are forced inactive, and ``scan_clk`` clocks every
+       register.
+
+The ``clk_cfg`` registers see at least two ``clk_cfg`` edges while in reset, because
+the divider restarts four core cycles before them. No AXI transfer completes on an
+edge that resets the slave: the ready and valid outputs are forced low by a register
+that the reset clears asynchronously and that is set only on the first ``clk_cfg``
+edge after the slave's own reset has ended. A master that holds ``cfg_awvalid`` or
+``cfg_arvalid`` high through a core reset sees the ready rise after that edge, and its
+transfer is accepted on the next ``clk_cfg`` edge, against reset values.
+
+Ports
+-----
+
+Every port register sits at its pin with no logic between the pin and the register.
+Every input is driven by the equivalent of ``BUFx4_ASAP7_75t_L`` and every output
+drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget max / min
+     - Meaning
+   * - ``clk_rx``
+     - in
+     - 1
+     - 
+     - west
+     - 
+     - DSP clock
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - 
+     - rx reset, active low
+   * - ``dsp_sample``
+     - in
+     - 448
+     - ``clk_rx``
+     - west
+     - 785 / 20 ps
+     - ``[7i+6:7i]`` is lane i's two's-complement sample (-64 to 63)
+   * - ``dsp_decision``
+     - in
+     - 128
+     - ``clk_rx``
+     - west
+     - 785 / 20 ps
+     - ``[2i+1:2i]`` is lane i's PAM4 level, 0 to 3
+   * - ``dsp_error``
+     - in
+     - 64
+     - ``clk_rx``
+     - west
+     - 785 / 20 ps
+     - ``[i]`` is 1 when lane i's equalized sample lies above its decided level
+   * - ``dsp_coef``
+     - out
+     - 360
+     - ``clk_rx``
+     - west
+     - 785 / -15 ps
+     - ``[10k+9:10k]`` is FFE tap k, signed
+   * - ``dsp_coef_commit``
+     - out
+     - 1
+     - ``clk_rx``
+     - west
+     - 785 / -15 ps
+     - high for one cycle in which the FFE loads all of ``dsp_coef``
+   * - ``clk_core``
+     - in
+     - 1
+     - 
+     - east
+     - 
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - 
+     - core reset, active low
+   * - ``afe_ctle_peak``
+     - out
+     - 5
+     - ``clk_core``
+     - north
+     - 470 / 0 ps
+     - CTLE peaking code, 0 to 31
+   * - ``cfg_awvalid``, ``cfg_awready``, ``cfg_awaddr[15:0]``
+     - 
+     - 
+     - ``clk_cfg``
+     - south
+     - 847 / 0 ps
+     - AXI4-Lite write address
+   * - ``cfg_wvalid``, ``cfg_wready``, ``cfg_wdata[31:0]``, ``cfg_wstrb[3:0]``
+     - 
+     - 
+     - ``clk_cfg``
+     - south
+     - 847 / 0 ps
+     - AXI4-Lite write data
+   * - ``cfg_bvalid``, ``cfg_bready``, ``cfg_bresp[1:0]``
+     - 
+     - 
+     - ``clk_cfg``
+     - south
+     - 847 / 0 ps
+     - AXI4-Lite write response
+   * - ``cfg_arvalid``, ``cfg_arready``, ``cfg_araddr[15:0]``
+     - 
+     - 
+     - ``clk_cfg``
+     - south
+     - 847 / 0 ps
+     - AXI4-Lite read address
+   * - ``cfg_rvalid``, ``cfg_rready``, ``cfg_rdata[31:0]``, ``cfg_rresp[1:0]``
+     - 
+     - 
+     - ``clk_cfg``
+     - south
+     - 847 / 0 ps
+     - AXI4-Lite read data
+   * - ``cfg_phase``
+     - out
+     - 1
+     - ``clk_core``
+     - south
+     - 470 / 0 ps
+     - high in the ``clk_core`` cycle that ends on a ``clk_cfg`` edge
+   * - ``cfg_irq``
+     - out
+     - 1
+     - ``clk_cfg``
+     - south
+     - 847 / 0 ps
+     - interrupt, level, active high
+   * - ``scan_clk``, ``test_mode``
+     - in
+     - 1 each
+     - 
+     - south
+     - 
+     - scan clock and test mode
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 8
+     - ``scan_clk``
+     - south
+     - 4.0 ns / 0 (shift)
+     - scan enable and chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``scan_clk``
+     - south
+     - 4.0 ns / 0 (shift)
+     - chain outputs
+
+Lane i of a DSP cycle is symbol 64t + i, so lane 0 is the earliest symbol of the cycle.
+In functional use ``test_mode`` and ``scan_en`` are 0.
+
+DSP coefficient port
+~~~~~~~~~~~~~~~~~~~~
+
+``dsp_coef`` changes only in the cycle in which ``dsp_coef_commit`` is high, and it
+then carries a complete set of 36 coefficients from one commit. ``dsp_coef_commit`` is
+high for exactly one ``clk_rx`` cycle per commit. It rises on the fourth ``clk_rx`` edge
+after the core copies the working bank into the commit bank at the latest, so a commit
+reaches the FFE within 0.3 ns plus four ``clk_rx`` periods, inside the limit of five.
+After ``rx_rst_n`` the port reads zero until the next commit.
+
+AXI4-Lite slave
+---------------
+
+The slave takes one write and one read at a time, and a write and a read may be in
+progress together. Write address and write data may arrive in either order or
+together; the write takes effect on the ``clk_cfg`` edge on which the later of the two
+is accepted, and ``cfg_bvalid`` rises on the next edge. A read returns ``cfg_rvalid``
+one ``clk_cfg`` cycle after ``cfg_arvalid`` is accepted for a register, and within 8
+``clk_cfg`` cycles for a snapshot word. ``cfg_awready``, ``cfg_wready`` and
+``cfg_arready`` are high whenever the slave can take that channel, also before a
+valid arrives.
+
+Responses are OKAY (``2'b00``) or SLVERR (``2'b10``). SLVERR is returned for an
+address that is not word-aligned, an address outside the map, and the refused
+accesses listed with each register. A refused write changes nothing. A read that
+returns SLVERR has ``cfg_rdata`` = 0. ``cfg_wstrb`` selects the bytes written in
+read-write registers. In ``COMMAND`` and ``TRIGGER`` a bit acts only if its byte is
+strobed.
+
+When a read and a write are accepted on the same ``clk_cfg`` edge, the read returns
+the value from before the write. Reads of reserved bits return 0. A write to a
+read-only register or to a ``SNAPSHOT`` address returns OKAY and changes nothing.
+
+Register commands (``COMMAND``, ``COEF`` and ``CTLE_CTRL.peak`` writes) reach the
+core logic on the first ``clk_core`` edge after the accepting ``clk_cfg`` edge, and
+the engine leaves idle only on such edges.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are byte addresses of 32-bit registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x45514131``
+     - block identifier
+   * - ``0x0004``
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``enable``, [1] ``hold``
+   * - ``0x0008``
+     - ``COMMAND``
+     - WO, reads 0
+     - 
+     - [0] ``start``, [1] ``commit``
+   * - ``0x000C``
+     - ``STATUS``
+     - RO
+     - ``0x00000008`` then ``0x00000000`` once the rx side is out of reset
+     - [0] ``busy``, [1] ``snapshot_valid``, [2] ``readback_ready``, [3]
+       ``rx_in_reset``, [6:4] ``state``
+   * - ``0x0010``
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] ``iteration_done``, [1] ``commit_done``
+   * - ``0x0014``
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [1:0] one enable for each ``IRQ_STATUS`` bit
+   * - ``0x0018``
+     - ``ITERATIONS``
+     - RO
+     - 0
+     - [15:0] completed iterations, wraps
+   * - ``0x001C``
+     - ``CORR_CYCLES``
+     - RO
+     - 0
+     - [15:0] core cycles of the last snapshot's correlation
+   * - ``0x0020``
+     - ``CAPTURE``
+     - RW
+     - 0
+     - [15:0] ``holdoff`` in ``clk_rx`` cycles, [16] ``trigger_mode`` (0 at once, 1
+       software trigger)
+   * - ``0x0024``
+     - ``TRIGGER``
+     - RW
+     - 0
+     - [0] ``level``
+   * - ``0x0028``
+     - ``UPDATE``
+     - RW
+     - ``0x01FF0000``
+     - [5:0] ``step``, [13:8] ``leak``, [24:16] ``clamp``
+   * - ``0x002C``
+     - ``DEADZONE``
+     - RW
+     - 0
+     - [13:0] ``deadzone``
+   * - ``0x0030``
+     - ``CTLE_TARGET``
+     - RW
+     - ``0x00000100``
+     - [11:0] ``target``, [27:16] ``hysteresis``, both in units of 1/256
+   * - ``0x0034``
+     - ``CTLE_CTRL``
+     - RW
+     - ``0x00001000``
+     - [0] ``ctle_enable``, [12:8] ``peak`` (reads the code on ``afe_ctle_peak``)
+   * - ``0x0040``
+     - ``HF_ENERGY``
+     - RO
+     - 0
+     - [19:0] high-frequency energy of the last snapshot
+   * - ``0x0044``
+     - ``LF_ENERGY``
+     - RO
+     - 0
+     - [19:0] low-frequency energy of the last snapshot
+   * - ``0x0050`` + 4d
+     - ``LEVEL_SUM[d]``
+     - RO
+     - 0
+     - signed sum of the samples decided to level d (0 to 3), 20 bits, sign-extended
+   * - ``0x0060`` + 4d
+     - ``LEVEL_COUNT[d]``
+     - RO
+     - 0
+     - [13:0] number of symbols decided to level d
+   * - ``0x0100`` + 4k
+     - ``COEF[k]``
+     - RW
+     - 0
+     - [9:0] working-bank tap k (0 to 35), signed, sign-extended on read
+   * - ``0x0200`` + 4k
+     - ``CORR[k]``
+     - RO
+     - 0
+     - C[k] of the last snapshot, 15 bits signed, sign-extended
+   * - ``0x8000`` + 0x400 p + 8 r + 4 h
+     - ``SNAPSHOT``
+     - RO
+     - 
+     - half h (0 low, 1 high) of row r (0 to 127) of bit plane p (0 to 9)
+
+The ``state`` field reads 0 idle, 1 waiting for a capture, 2 correlating, 3 updating,
+4 committing.
+
+Adaptation sequence
+~~~~~~~~~~~~~~~~~~~
+
+An iteration runs: arm a capture, wait for ``done``, correlate the 128 rows together
+with the CTLE statistics, update the working bank, commit it, and count the iteration.
+``IRQ_STATUS.iteration_done`` is then set. An iteration's own commit does not set
+``commit_done``, which belongs to ``COMMAND.commit``. The engine starts an iteration when it is
+idle and either ``CTRL.enable`` is 1 or a ``COMMAND.start`` is pending, provided
+``CTRL.hold`` is 0, the rx side is out of reset, no readback is in progress and the rx
+side's ``done`` has been seen low. With ``enable`` set it starts the next one at once.
+
+When the engine arms a capture it copies ``CAPTURE``, ``UPDATE``, ``DEADZONE``,
+``CTLE_TARGET`` and ``CTLE_CTRL.ctle_enable`` into shadow registers, and the iteration
+uses only those copies. A write to any of these registers therefore takes effect at
+the next capture, and a write during an iteration never changes it.
+
+After the synchronized ``arm``, the rx side waits ``holdoff`` ``clk_rx`` cycles. With
+``trigger_mode`` 0 it then starts writing; with ``trigger_mode`` 1 it waits until the
+synchronized ``TRIGGER.level`` is 1. It writes 128 consecutive DSP cycles to rows 0 to
+127 and raises ``done``. A DSP cycle is written to the snapshot memory on the second
+``clk_rx`` edge after it is presented at the pins, within the limit of three.
+``TRIGGER.level`` is cleared by the block when the core sees ``done``, so each software
+capture needs its own trigger. A ``TRIGGER`` write on the same edge as that clear
+wins.
+
+Requests on one resource
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``SNAPSHOT`` read while ``STATUS.readback_ready`` is 0
+     - SLVERR. ``readback_ready`` is 1 only while the engine is idle, ``CTRL.hold`` is
+       1 and ``snapshot_valid`` is 1, so a readback never meets a capture or the
+       correlator on the snapshot's read port.
+   * - ``CTRL.hold`` cleared, or ``COMMAND.start`` written, while a ``SNAPSHOT`` read
+       is in progress
+     - The next capture is armed only after that read has returned its data.
+   * - ``CORR``, ``HF_ENERGY``, ``LF_ENERGY``, ``LEVEL_SUM`` or ``LEVEL_COUNT`` read
+       while ``STATUS.busy`` is 1
+     - SLVERR. Results are read between iterations, usually with ``CTRL.hold`` set.
+   * - ``COEF`` write while ``busy`` is 1
+     - SLVERR, and the working bank is unchanged. Reads are always served and return
+       the working bank.
+   * - ``CTLE_CTRL.peak`` written while ``busy`` is 1
+     - SLVERR, and the whole register is unchanged. While idle the write sets the
+       code on ``afe_ctle_peak``.
+   * - ``COMMAND.start`` while ``busy`` is 1, ``hold`` is 1 or ``rx_in_reset`` is 1
+     - SLVERR, ignored.
+   * - ``COMMAND.commit`` while a commit or an iteration is in flight, or while
+       ``rx_in_reset`` is 1
+     - SLVERR, ignored. While idle the working bank is copied into the commit bank on
+       the first ``clk_core`` edge after the accepting ``clk_cfg`` edge, and the engine
+       is busy in state 4 until the commit handshake ends;
+       ``IRQ_STATUS.commit_done`` is then set.
+   * - ``COMMAND`` with both ``start`` and ``commit``
+     - SLVERR, ignored.
+   * - ``TRIGGER.level`` written to 1 while ``rx_in_reset`` is 1
+     - SLVERR, and the level stays 0.
+   * - ``CAPTURE``, ``UPDATE``, ``DEADZONE``, ``CTLE_TARGET``, ``ctle_enable``
+       written during an iteration
+     - OKAY. The value is used from the next capture on.
+   * - ``rx_rst_n`` asserted while the engine waits for ``done``
+     - The capture is abandoned. When the rx side leaves reset it sees ``arm`` still
+       high and captures a fresh window after ``holdoff``.
+   * - ``rx_rst_n`` asserted during a commit
+     - ``dsp_coef`` clears. When the rx side leaves reset it loads the complete
+       commit bank if the request is still high, and acknowledges.
+   * - ``core_rst_n`` asserted on the cycle ``arm`` falls after ``done``, or during a
+       commit
+     - The next iteration after reset arms only once the old ``done`` or acknowledge
+       has been seen low, so it correlates a fresh window and commits new
+       coefficients.
+
+Interrupt
+~~~~~~~~~
+
+``cfg_irq`` is high when any ``IRQ_STATUS`` bit is set together with its
+``IRQ_ENABLE`` bit. It is registered on ``clk_cfg``. Writing 1 to an ``IRQ_STATUS`` bit clears it. When a bit is set and
+cleared on the same edge, it stays set.
+
+Snapshot readback
+~~~~~~~~~~~~~~~~~
+
+Bit plane p holds one bit of every symbol: planes 0 to 6 are sample bits 0 to 6,
+planes 7 and 8 are decision bits 0 and 1, and plane 9 is the error sign. Bit i of a
+row is lane i, and row r is the r-th DSP cycle of the window, so the low word (h = 0)
+of row r holds lanes 0 to 31. A read of a plane above 9 returns SLVERR.

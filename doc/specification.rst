@@ -1,0 +1,229 @@
+Coua-EQA specification
+======================
+
+Coua-EQA adapts the feed-forward equalizer (FFE) and the CTLE peaking of one
+106.25 Gb/s PAM4 receive lane. It captures a window of 128 DSP cycles of ADC samples,
+PAM4 decisions and error signs into ten two-clock SRAMs, correlates the window against
+36 FFE taps on the core clock, runs a leaky sign-sign LMS update, and commits the new
+coefficients to the DSP. The same rows give CTLE statistics and a 5-bit peaking code
+for the analog front end. Software controls the block through AXI4-Lite. Ports,
+registers and the effect of each reset are given in ``interface.rst``.
+
+The block is one flat level, ``coua_eqa``, implemented in ASAP7 and signed off at SS
+(0.63 V, 100 C) for setup and at SS, TT and FF for hold in the functional (``func``)
+and scan shift (``shift``) modes.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``capture``
+     - ``clk_rx``
+     - 640 input port registers, write-stage registers on the falling edge, write
+       address, arm, holdoff and trigger
+   * - ``snapshot_mem``
+     - both
+     - ten ``snapshot_ram`` wrappers of ``fakeregfile_128x64``, one bit plane each
+   * - ``row_reader``
+     - ``clk_core``
+     - read sequencer, read data registers, sign window
+   * - ``correlator``
+     - ``clk_core``
+     - 36 ``corr_tap`` instances with pipelined popcount and accumulator
+   * - ``tap_update``
+     - ``clk_core``
+     - LMS update of the working bank, commit bank, core side of the commit handshake
+   * - ``coef_port``
+     - ``clk_rx``
+     - commit synchronizer, 360 coefficient port registers and the strobe
+   * - ``ctle_stats``
+     - ``clk_core``
+     - energies, level sums and counts, peaking-code loop and its port register
+   * - ``adapt_ctrl``
+     - ``clk_core``
+     - iteration sequence, shadow settings, status and iteration count
+   * - ``cfg_axi``, ``cfg_regs``
+     - ``clk_cfg``
+     - AXI4-Lite slave, register file, readback
+
+Clock gates, clock muxes, the ``clk_cfg`` divider, reset synchronizers and bit
+synchronizers are wrapper modules (``clock_gate``, ``clock_mux``, ``clock_divider``,
+``reset_sync``, ``bit_sync``), so that each stands as one known cell or register pair
+in the netlist.
+
+The sizing parameter ``LANES`` is the number of symbols correlated in one core cycle,
+64 or 32. At 64 a row is correlated each core cycle, so a snapshot takes 128 cycles
+plus the pipeline. At 32 a row takes two cycles. ``LANES`` is the value whose first
+synthesis comes nearest 50,000 instances; the figures are in ``runs/``.
+
+Snapshot
+--------
+
+Symbol n of a window (0 to 8191) is lane n mod 64 of row n div 64. x[n] is its 7-bit
+two's-complement sample, d[n] its decision (0 to 3), e[n] its error bit and s[n] the
+sample's sign bit (bit 6, 1 for a negative sample). Each macro holds one bit plane:
+planes 0 to 6 are sample bits 0 to 6, plane 7 decision bit 0, plane 8 decision bit 1
+and plane 9 the error bit. Bit i of a macro row is lane i, and the row address is the
+cycle index in the window. The write mask is tied to all ones, and write enables are
+forced off while ``scan_en`` is 1.
+
+A DSP cycle is sampled into the port registers on a rising ``clk_rx`` edge, moved to
+the write-stage registers on the next falling edge, and written into the SRAMs on the
+following rising edge. Launching on the falling edge gives the SRAM's 50 ps hold
+check half a cycle of margin without hold buffers, and leaves half a cycle for the
+short path to the macro pins.
+
+Capture and correlation never overlap: the core reads the snapshot only between
+``done`` and the next ``arm``.
+
+Correlation
+-----------
+
+Tap k (0 to 35) weighs the sample k - 4 symbols before the main cursor: tap 4 is the
+main cursor, tap 3 the first precursor, taps 0 to 3 are precursors and taps 5 to 35
+postcursors. For each symbol n and tap k the correlator forms the product of sgn(e[n])
+and sgn(x[m]) with m = n + 4 - k, and skips it when m lies outside 0 to 8191. Because
+``dsp_error`` is 1 for a positive error and s is 1 for a negative sample, the product
+is positive exactly when e[n] XOR s[m] is 1. With P positive products among the N
+valid ones,
+
+    C[k] = 2P - N,
+
+so N is 8192 - |k - 4| and C[k] lies between -8192 and 8192 (15 bits signed).
+
+The row reader supplies, with each beat of ``LANES`` symbols starting at symbol n0,
+the signs s[n0 - 31] to s[n0 + LANES + 3] with a valid flag each. It keeps the last 31
+signs of the previous row and reads one row ahead for the four precursor symbols.
+Each ``corr_tap`` XORs its 64 (or 32) products, counts the positive and valid ones in
+a popcount pipelined over at least two stages, and accumulates 2P - N in a 15-bit
+register. No path crosses more than about 14 cell levels.
+
+Tap update
+----------
+
+After the last row, each tap except 3 and 4 is updated in 12-bit signed arithmetic
+from its 10-bit working value c:
+
+1. If |C[k]| > ``deadzone``, c becomes c - ``step`` when C[k] > 0 and c + ``step``
+   when C[k] < 0.
+2. Leak: c becomes sgn(c) max(|c| - ``leak``, 0).
+3. Clamp: c is limited to the range -``clamp`` to +``clamp`` (``clamp`` 0 to 511).
+4. The result is stored in 10 bits.
+
+Taps 3 and 4 keep the values that software wrote, so the FFE cannot trade the main
+cursor or the first precursor against the CDR's phase detector. The settings used are
+the copies made when the capture was armed.
+
+For example, c = +1 with ``leak`` 2 and no step gives 0, not -1, and c = -510 with
+``step`` 4, C[k] > 0 and ``clamp`` 511 gives -511 rather than wrapping in 10 bits.
+
+Commit
+------
+
+The working bank is copied into the commit bank, and in the same core cycle
+``tap_update`` raises a four-phase request to ``coef_port``. The request net has its
+own maximum delay of 0.3 ns. ``coef_port`` synchronizes the request in two stages,
+loads the commit bank into the 360 port registers, pulses ``dsp_coef_commit`` for one
+cycle and raises its acknowledge. The core drops the request when it sees the
+acknowledge, and the rx side drops the acknowledge when it sees the request low.
+Counting one edge lost to metastability, the port registers load on the fourth
+``clk_rx`` edge after the copy at the latest, 0.3 ns + 4 x 1.2044 ns = 5.12 ns, within
+five ``clk_rx`` cycles (6.02 ns).
+
+The commit bank changes only while neither request nor acknowledge is high, and it
+has no reset, so a core reset cannot tear a commit in flight. The bank is held
+stable while the request is high and is qualified on the rx side by the synchronized
+request.
+
+CTLE statistics
+---------------
+
+Over each snapshot, ``ctle_stats`` accumulates
+
+- the high-frequency energy HF, the sum of |x[n] - x[n-1]| for n = 1 to 8191,
+- the low-frequency energy LF, the sum of |x[n] + x[n-1]| for n = 1 to 8191,
+- for each level d, the sum of x[n] and the count of symbols with d[n] = d.
+
+Both energies fit 20 bits unsigned (8191 x 128 < 2^20). After the last row, if the
+shadowed ``ctle_enable`` is 1, the peaking code p changes by one step:
+
+- p increases when 256 HF < ``target`` x LF, toward more peaking,
+- p decreases when 256 HF > (``target`` + ``hysteresis``) x LF,
+- otherwise p is kept. p saturates at 0 and 31.
+
+The code drives ``afe_ctle_peak`` from its own register. Its reset value is 16.
+
+Sequencing and crossings
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - ``arm`` and ``done``
+     - core to rx, rx to core
+     - four-phase handshake, two-stage synchronizers
+   * - commit request and acknowledge
+     - core to rx, rx to core
+     - four-phase handshake, two-stage synchronizers
+   * - commit bank, 360 bits
+     - core to rx
+     - held stable while the request is high, qualified by the synchronized request
+   * - capture settings (``holdoff``, ``trigger_mode``)
+     - core to rx
+     - shadowed when ``arm`` rises, qualified by the synchronized ``arm``
+   * - software trigger
+     - core to rx
+     - level, two-stage synchronizer
+   * - rx reset state
+     - rx to core
+     - two-stage synchronizer
+   * - ``rx_rst_n``, ``core_rst_n``
+     - port to each domain
+     - reset synchronizers
+   * - snapshot SRAM
+     - written on rx, read on core
+     - separated in time by the ``arm`` and ``done`` handshake
+
+A side raises its request only after it has seen the synchronized acknowledge low.
+The acknowledge synchronizers reset to 1, so a ``done`` or acknowledge left high by
+the other side across a reset of this side is never taken as an answer. The rx side
+abandons a capture and clears ``done`` when ``arm`` falls before ``done``.
+
+Every crossing path carries ``set_max_delay -ignore_clock_latency`` of at most one
+core period (0.9411 ns) with ``set_false_path -hold``. Paths between ``clk_core`` and
+``clk_cfg`` are ordinary synchronous paths.
+
+Clocks, modes and resets
+------------------------
+
+``clk_rx`` is timed at 1.2044 ns, the 830.08 MHz line rate divided by 64 plus the
+200 ppm that the line may run fast. ``clk_core`` is timed at 0.9411 ns. ``clk_cfg`` is
+made by a clock gate on ``clk_core`` whose enable register toggles every core cycle,
+so its rising edges coincide with every second ``clk_core`` rising edge
+(``create_generated_clock -edges {1 2 5}``). ``cfg_phase`` is a ``clk_core`` port
+register loaded from the enable register's next state, so the two are always equal
+and ``cfg_phase`` is high in the core cycle that ends on a ``clk_cfg`` edge. The gate's
+test enable opens it while ``test_mode`` is 1.
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, and a clock
+mux at the root of the ``clk_rx`` and ``clk_core`` trees selects ``scan_clk``, so one
+clock shifts all three domains. Scan capture is not a signed-off mode.
+
+Each reset is asserted asynchronously at the port into a two-stage synchronizer with
+asynchronous clear. Two plain registers follow it, so the reset reaches all registers
+of the domain on one timed edge, for assertion as well as release. Every other
+register uses the result synchronously, because ASAP7 has no scan flip-flop with an
+asynchronous reset. In the core domain the ``clk_cfg`` divider leaves reset first and
+every other ``clk_core`` and ``clk_cfg`` register four core cycles later, so the
+``clk_cfg`` registers see at least two ``clk_cfg`` edges in reset. The AXI ready and
+valid outputs and ``cfg_irq`` are ANDed with an enable register on ``clk_cfg`` that
+the synchronizer clears asynchronously and that is set only after the slave's own
+reset has ended, so no stale handshake reaches the pins.

@@ -1,0 +1,103 @@
+# Coua-EQA limits from the specification
+kind = "block"
+kit = "asap7"
+
+# planned size, held at twice the estimate of 50,000 instances
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# each snapshot SRAM dissipates 2.0 mW for the static drop
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
+
+# crossings and asynchronous inputs are bounded to one core period
+[timing]
+max_delay_ns = 0.9411
+
+# clk_rx at 830.08 MHz plus 200 ppm
+[[timing.clock]]
+name = "clk_rx"
+modes = ["func"]
+period_ns = 1.2044
+uncertainty_ns = [0.010, 0.036]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.9411
+uncertainty_ns = [0.010, 0.030]
+
+# on-block divide-by-2 of clk_core
+[[timing.clock]]
+name = "clk_cfg"
+modes = ["func"]
+period_ns = 1.8823
+uncertainty_ns = [0.010, 0.055]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.100]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.010, 0.030]
+
+# DSP port, west edge
+[[timing.port]]
+name = "dsp_*"
+modes = ["func"]
+input_ns = [0.020, 0.785]
+output_ns = [-0.015, 0.785]
+
+# AFE control, north edge
+[[timing.port]]
+name = "afe_*"
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+# clk_cfg phase for the integrator, south edge, on clk_core
+[[timing.port]]
+name = "cfg_phase"
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+# AXI4-Lite, south edge
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.847]
+output_ns = [0.0, 0.847]
+
+# scan, south edge
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# snapshot correlation time, printed by the workload as FIGURE snapshot_cycles
+[[goal]]
+figure = "bench_snapshot_cycles"
+max = 272
