@@ -1,0 +1,319 @@
+// CTLE statistics and peaking loop
+
+module ctle_stats #(
+    parameter int LANES = 64
+) (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               scan_en,
+    input  logic               beat_valid,
+    input  logic               beat_first,
+    input  logic               beat_last,
+    input  logic [7*LANES-1:0] beat_sample,
+    input  logic [2*LANES-1:0] beat_decision,
+    input  logic [6:0]         beat_prev_sample,
+    input  logic               beat_prev_valid,
+    input  logic               ctle_enable,
+    input  logic [11:0]        target,
+    input  logic [11:0]        hysteresis,
+    input  logic               peak_write,
+    input  logic [4:0]         peak_value,
+    output logic [19:0]        hf_energy,
+    output logic [19:0]        lf_energy,
+    output logic [79:0]        level_sum,
+    output logic [55:0]        level_count,
+    output logic               stats_done,
+    output logic [4:0]         afe_ctle_peak
+);
+
+    localparam int PAIRS = LANES / 2;
+    localparam int QUADS = LANES / 4;
+    localparam int EIGHTS = LANES / 8;
+    localparam int SIXTEENS = LANES / 16;
+
+    logic pair_valid;
+    logic pair_first;
+    logic pair_last;
+    logic group_valid;
+    logic group_first;
+    logic group_last;
+    logic beat_sum_valid;
+    logic beat_sum_first;
+    logic beat_sum_last;
+    logic clk_pipeline;
+    logic clk_accumulator;
+
+    logic [LANES-1:0][6:0] hf_magnitude;
+    logic [LANES-1:0] hf_negative;
+    logic [LANES-1:0][6:0] lf_magnitude;
+    logic [LANES-1:0] lf_negative;
+
+    logic [PAIRS-1:0][7:0] hf_pair;
+    logic [PAIRS-1:0] hf_pair_carry;
+    logic [PAIRS-1:0][7:0] lf_pair;
+    logic [PAIRS-1:0] lf_pair_carry;
+    logic [3:0][QUADS-1:0][8:0] quad_sum;
+    logic [3:0][QUADS-1:0][2:0] quad_count;
+
+    logic [EIGHTS-1:0][10:0] hf_group;
+    logic [EIGHTS-1:0][10:0] lf_group;
+    logic [3:0][SIXTEENS-1:0][10:0] group_sum;
+    logic [3:0][SIXTEENS-1:0][4:0] group_count;
+
+    logic [13:0] hf_beat;
+    logic [13:0] lf_beat;
+    logic [3:0][12:0] level_beat_sum;
+    logic [3:0][6:0] level_beat_count;
+
+    logic multiplying;
+    logic comparing;
+    logic [3:0] multiply_steps;
+    logic [12:0] low_multiplier;
+    logic [12:0] high_multiplier;
+    logic [32:0] low_product;
+    logic [32:0] high_product;
+    logic [20:0] low_partial;
+    logic [20:0] high_partial;
+    logic [32:0] scaled_hf;
+    logic raise_peak;
+    logic lower_peak;
+
+    // Follow each beat down the pipeline
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pair_valid <= 1'b0;
+            group_valid <= 1'b0;
+            beat_sum_valid <= 1'b0;
+        end else begin
+            pair_valid <= beat_valid;
+            group_valid <= pair_valid;
+            beat_sum_valid <= group_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pair_first <= beat_first;
+        pair_last <= beat_last;
+        group_first <= pair_first;
+        group_last <= pair_last;
+        beat_sum_first <= group_first;
+        beat_sum_last <= group_last;
+    end
+
+    clock_gate u_pipeline_gate (
+        .clk         (clk),
+        .enable      (beat_valid || pair_valid || group_valid),
+        .test_enable (scan_en),
+        .gated_clk   (clk_pipeline)
+    );
+
+    clock_gate u_accumulator_gate (
+        .clk         (clk),
+        .enable      (beat_sum_valid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clk_accumulator)
+    );
+
+    // Form the lane differences and sums
+    for (genvar i = 0; i < LANES; i++) begin : g_lane
+        logic signed [7:0] current;
+        logic signed [7:0] previous;
+        logic signed [7:0] difference;
+        logic signed [7:0] sum;
+        logic present;
+
+        assign current = 8'(signed'(beat_sample[7*i +: 7]));
+        if (i == 0) begin : g_first
+            assign previous = 8'(signed'(beat_prev_sample));
+            assign present = beat_prev_valid;
+        end else begin : g_other
+            assign previous = 8'(signed'(beat_sample[7*(i-1) +: 7]));
+            assign present = 1'b1;
+        end
+        assign difference = current - previous;
+        assign sum = current + previous;
+
+        // Keep the one's complement and count the missing one separately
+        assign hf_magnitude[i] = present ? (difference[6:0] ^ {7{difference[7]}}) : 7'd0;
+        assign hf_negative[i] = present && difference[7];
+        assign lf_magnitude[i] = present ? (sum[6:0] ^ {7{sum[7]}}) : 7'd0;
+        assign lf_negative[i] = present && sum[7];
+    end
+
+    // Add lane pairs and sort samples by level
+    always_ff @(posedge clk_pipeline) begin
+        for (int j = 0; j < PAIRS; j++) begin
+            hf_pair[j] <= {1'b0, hf_magnitude[2*j]} + {1'b0, hf_magnitude[2*j+1]} + {7'd0, hf_negative[2*j]};
+            hf_pair_carry[j] <= hf_negative[2*j+1];
+            lf_pair[j] <= {1'b0, lf_magnitude[2*j]} + {1'b0, lf_magnitude[2*j+1]} + {7'd0, lf_negative[2*j]};
+            lf_pair_carry[j] <= lf_negative[2*j+1];
+        end
+        for (int d = 0; d < 4; d++) begin
+            for (int q = 0; q < QUADS; q++) begin
+                quad_sum[d][q] <= level_quad_sum(beat_sample[28*q +: 28], beat_decision[8*q +: 8], 2'(d));
+                quad_count[d][q] <= level_quad_count(beat_decision[8*q +: 8], 2'(d));
+            end
+        end
+    end
+
+    // Add groups of lanes
+    always_ff @(posedge clk_pipeline) begin
+        for (int g = 0; g < EIGHTS; g++) begin
+            hf_group[g] <= energy_group(hf_pair[4*g +: 4], hf_pair_carry[4*g +: 4]);
+            lf_group[g] <= energy_group(lf_pair[4*g +: 4], lf_pair_carry[4*g +: 4]);
+        end
+        for (int d = 0; d < 4; d++) begin
+            for (int g = 0; g < SIXTEENS; g++) begin
+                group_sum[d][g] <= 11'(signed'(quad_sum[d][4*g])) + 11'(signed'(quad_sum[d][4*g+1]))
+                                 + 11'(signed'(quad_sum[d][4*g+2])) + 11'(signed'(quad_sum[d][4*g+3]));
+                group_count[d][g] <= {2'd0, quad_count[d][4*g]} + {2'd0, quad_count[d][4*g+1]}
+                                   + {2'd0, quad_count[d][4*g+2]} + {2'd0, quad_count[d][4*g+3]};
+            end
+        end
+    end
+
+    // Add the groups of one beat
+    always_ff @(posedge clk_pipeline) begin
+        hf_beat <= beat_energy(hf_group);
+        lf_beat <= beat_energy(lf_group);
+        for (int d = 0; d < 4; d++) begin
+            level_beat_sum[d] <= beat_level_sum(group_sum[d]);
+            level_beat_count[d] <= beat_level_count(group_count[d]);
+        end
+    end
+
+    // Accumulate over the snapshot
+    always_ff @(posedge clk_accumulator) begin
+        if (!rst_n) begin
+            hf_energy <= '0;
+            lf_energy <= '0;
+            level_sum <= '0;
+            level_count <= '0;
+        end else if (beat_sum_first) begin
+            hf_energy <= {6'd0, hf_beat};
+            lf_energy <= {6'd0, lf_beat};
+            for (int d = 0; d < 4; d++) begin
+                level_sum[20*d +: 20] <= 20'(signed'(level_beat_sum[d]));
+                level_count[14*d +: 14] <= {7'd0, level_beat_count[d]};
+            end
+        end else begin
+            hf_energy <= hf_energy + {6'd0, hf_beat};
+            lf_energy <= lf_energy + {6'd0, lf_beat};
+            for (int d = 0; d < 4; d++) begin
+                level_sum[20*d +: 20] <= level_sum[20*d +: 20] + 20'(signed'(level_beat_sum[d]));
+                level_count[14*d +: 14] <= level_count[14*d +: 14] + {7'd0, level_beat_count[d]};
+            end
+        end
+    end
+
+    // Multiply LF by both thresholds, low multiplier bit first, one bit per cycle
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            multiplying <= 1'b0;
+            comparing <= 1'b0;
+            stats_done <= 1'b0;
+            multiply_steps <= '0;
+        end else begin
+            stats_done <= comparing;
+            comparing <= multiplying && multiply_steps == 4'd12;
+            if (beat_sum_valid && beat_sum_last) begin
+                multiplying <= 1'b1;
+                multiply_steps <= '0;
+            end else if (multiplying) begin
+                multiplying <= multiply_steps != 4'd12;
+                multiply_steps <= multiply_steps + 4'd1;
+            end
+        end
+    end
+
+    assign low_partial = {1'b0, low_product[32:13]} + (low_multiplier[0] ? {1'b0, lf_energy} : 21'd0);
+    assign high_partial = {1'b0, high_product[32:13]} + (high_multiplier[0] ? {1'b0, lf_energy} : 21'd0);
+
+    always_ff @(posedge clk) begin
+        if (beat_sum_valid && beat_sum_last) begin
+            low_multiplier <= {1'b0, target};
+            high_multiplier <= {1'b0, target} + {1'b0, hysteresis};
+            low_product <= '0;
+            high_product <= '0;
+        end else if (multiplying) begin
+            low_multiplier <= low_multiplier >> 1;
+            high_multiplier <= high_multiplier >> 1;
+            low_product <= {low_partial, low_product[12:1]};
+            high_product <= {high_partial, high_product[12:1]};
+        end
+    end
+
+    // Step the peaking code
+    assign scaled_hf = {5'd0, hf_energy, 8'd0};
+    assign raise_peak = ctle_enable && scaled_hf < low_product && afe_ctle_peak != 5'd31;
+    assign lower_peak = ctle_enable && scaled_hf > high_product && afe_ctle_peak != 5'd0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            afe_ctle_peak <= 5'd16;
+        end else if (peak_write) begin
+            afe_ctle_peak <= peak_value;
+        end else if (comparing && raise_peak) begin
+            afe_ctle_peak <= afe_ctle_peak + 5'd1;
+        end else if (comparing && lower_peak) begin
+            afe_ctle_peak <= afe_ctle_peak - 5'd1;
+        end
+    end
+
+    function automatic logic [8:0] level_quad_sum(input logic [27:0] samples, input logic [7:0] decisions, input logic [1:0] level);
+        logic [8:0] sum;
+        sum = '0;
+        for (int i = 0; i < 4; i++) begin
+            if (decisions[2*i +: 2] == level) begin
+                sum = sum + 9'(signed'(samples[7*i +: 7]));
+            end
+        end
+        return sum;
+    endfunction
+
+    function automatic logic [2:0] level_quad_count(input logic [7:0] decisions, input logic [1:0] level);
+        logic [2:0] count;
+        count = '0;
+        for (int i = 0; i < 4; i++) begin
+            count = count + {2'd0, decisions[2*i +: 2] == level};
+        end
+        return count;
+    endfunction
+
+    function automatic logic [10:0] energy_group(input logic [3:0][7:0] pairs, input logic [3:0] carries);
+        logic [10:0] sum;
+        sum = '0;
+        for (int j = 0; j < 4; j++) begin
+            sum = sum + {3'd0, pairs[j]} + {10'd0, carries[j]};
+        end
+        return sum;
+    endfunction
+
+    function automatic logic [13:0] beat_energy(input logic [EIGHTS-1:0][10:0] groups);
+        logic [13:0] sum;
+        sum = '0;
+        for (int g = 0; g < EIGHTS; g++) begin
+            sum = sum + {3'd0, groups[g]};
+        end
+        return sum;
+    endfunction
+
+    function automatic logic [12:0] beat_level_sum(input logic [SIXTEENS-1:0][10:0] groups);
+        logic [12:0] sum;
+        sum = '0;
+        for (int g = 0; g < SIXTEENS; g++) begin
+            sum = sum + 13'(signed'(groups[g]));
+        end
+        return sum;
+    endfunction
+
+    function automatic logic [6:0] beat_level_count(input logic [SIXTEENS-1:0][4:0] groups);
+        logic [6:0] count;
+        count = '0;
+        for (int g = 0; g < SIXTEENS; g++) begin
+            count = count + {2'd0, groups[g]};
+        end
+        return count;
+    endfunction
+
+endmodule
