@@ -30,6 +30,8 @@ module ctle_stats #(
     localparam int QUADS = LANES / 4;
     localparam int EIGHTS = LANES / 8;
     localparam int SIXTEENS = LANES / 16;
+    localparam int HALF_EIGHTS = EIGHTS / 2;
+    localparam int HALF_SIXTEENS = SIXTEENS / 2;
 
     logic pair_valid;
     logic pair_first;
@@ -37,6 +39,9 @@ module ctle_stats #(
     logic group_valid;
     logic group_first;
     logic group_last;
+    logic half_valid;
+    logic half_first;
+    logic half_last;
     logic beat_sum_valid;
     logic beat_sum_first;
     logic beat_sum_last;
@@ -59,6 +64,11 @@ module ctle_stats #(
     logic [EIGHTS-1:0][10:0] lf_group;
     logic [3:0][SIXTEENS-1:0][10:0] group_sum;
     logic [3:0][SIXTEENS-1:0][4:0] group_count;
+
+    logic [1:0][12:0] hf_half;
+    logic [1:0][12:0] lf_half;
+    logic [3:0][1:0][11:0] level_half_sum;
+    logic [3:0][1:0][5:0] level_half_count;
 
     logic [13:0] hf_beat;
     logic [13:0] lf_beat;
@@ -83,11 +93,13 @@ module ctle_stats #(
         if (!rst_n) begin
             pair_valid <= 1'b0;
             group_valid <= 1'b0;
+            half_valid <= 1'b0;
             beat_sum_valid <= 1'b0;
         end else begin
             pair_valid <= beat_valid;
             group_valid <= pair_valid;
-            beat_sum_valid <= group_valid;
+            half_valid <= group_valid;
+            beat_sum_valid <= half_valid;
         end
     end
 
@@ -96,13 +108,15 @@ module ctle_stats #(
         pair_last <= beat_last;
         group_first <= pair_first;
         group_last <= pair_last;
-        beat_sum_first <= group_first;
-        beat_sum_last <= group_last;
+        half_first <= group_first;
+        half_last <= group_last;
+        beat_sum_first <= half_first;
+        beat_sum_last <= half_last;
     end
 
     clock_gate u_pipeline_gate (
         .clk         (clk),
-        .enable      (beat_valid || pair_valid || group_valid),
+        .enable      (beat_valid || pair_valid || group_valid || half_valid),
         .test_enable (scan_en),
         .gated_clk   (clk_pipeline)
     );
@@ -172,13 +186,25 @@ module ctle_stats #(
         end
     end
 
-    // Add the groups of one beat
+    // Add each half of the groups
     always_ff @(posedge clk_pipeline) begin
-        hf_beat <= beat_energy(hf_group);
-        lf_beat <= beat_energy(lf_group);
+        for (int h = 0; h < 2; h++) begin
+            hf_half[h] <= half_energy(hf_group[HALF_EIGHTS*h +: HALF_EIGHTS]);
+            lf_half[h] <= half_energy(lf_group[HALF_EIGHTS*h +: HALF_EIGHTS]);
+            for (int d = 0; d < 4; d++) begin
+                level_half_sum[d][h] <= half_level_sum(group_sum[d][HALF_SIXTEENS*h +: HALF_SIXTEENS]);
+                level_half_count[d][h] <= half_level_count(group_count[d][HALF_SIXTEENS*h +: HALF_SIXTEENS]);
+            end
+        end
+    end
+
+    // Add the two halves of one beat
+    always_ff @(posedge clk_pipeline) begin
+        hf_beat <= {1'b0, hf_half[0]} + {1'b0, hf_half[1]};
+        lf_beat <= {1'b0, lf_half[0]} + {1'b0, lf_half[1]};
         for (int d = 0; d < 4; d++) begin
-            level_beat_sum[d] <= beat_level_sum(group_sum[d]);
-            level_beat_count[d] <= beat_level_count(group_count[d]);
+            level_beat_sum[d] <= 13'(signed'(level_half_sum[d][0])) + 13'(signed'(level_half_sum[d][1]));
+            level_beat_count[d] <= {1'b0, level_half_count[d][0]} + {1'b0, level_half_count[d][1]};
         end
     end
 
@@ -289,29 +315,29 @@ module ctle_stats #(
         return sum;
     endfunction
 
-    function automatic logic [13:0] beat_energy(input logic [EIGHTS-1:0][10:0] groups);
-        logic [13:0] sum;
-        sum = '0;
-        for (int g = 0; g < EIGHTS; g++) begin
-            sum = sum + {3'd0, groups[g]};
-        end
-        return sum;
-    endfunction
-
-    function automatic logic [12:0] beat_level_sum(input logic [SIXTEENS-1:0][10:0] groups);
+    function automatic logic [12:0] half_energy(input logic [HALF_EIGHTS-1:0][10:0] groups);
         logic [12:0] sum;
         sum = '0;
-        for (int g = 0; g < SIXTEENS; g++) begin
-            sum = sum + 13'(signed'(groups[g]));
+        for (int g = 0; g < HALF_EIGHTS; g++) begin
+            sum = sum + {2'd0, groups[g]};
         end
         return sum;
     endfunction
 
-    function automatic logic [6:0] beat_level_count(input logic [SIXTEENS-1:0][4:0] groups);
-        logic [6:0] count;
+    function automatic logic [11:0] half_level_sum(input logic [HALF_SIXTEENS-1:0][10:0] groups);
+        logic [11:0] sum;
+        sum = '0;
+        for (int g = 0; g < HALF_SIXTEENS; g++) begin
+            sum = sum + 12'(signed'(groups[g]));
+        end
+        return sum;
+    endfunction
+
+    function automatic logic [5:0] half_level_count(input logic [HALF_SIXTEENS-1:0][4:0] groups);
+        logic [5:0] count;
         count = '0;
-        for (int g = 0; g < SIXTEENS; g++) begin
-            count = count + {2'd0, groups[g]};
+        for (int g = 0; g < HALF_SIXTEENS; g++) begin
+            count = count + {1'b0, groups[g]};
         end
         return count;
     endfunction
