@@ -1,0 +1,106 @@
+# Physical design stages
+
+include tools/physical_tools.mk
+
+PHYSICAL_FLOW := flow
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+PHYSICAL_STAMPS := $(BUILD)/physical/stamps
+
+DESIGN_TOP ?= coua_eqa
+FUNC_SDC ?= constraints/func.sdc
+ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+
+# The equivalence check takes the placed netlist, which carries the scan chains.
+EQUIV_NETLIST ?= $(PLACE_DIR)/placed.v
+EQUIV_SCAN ?= 1
+
+PHYSICAL_ENV := PLATFORM_DIR=$(ASAP7_DIR) DESIGN_TOP=$(DESIGN_TOP) DESIGN_NETLIST=$(SYNTH_NETLIST) \
+	DESIGN_SDC=$(FUNC_SDC) FLOORPLAN_DIR=$(FLOORPLAN_DIR) PLACE_DIR=$(PLACE_DIR)
+
+# A stage depends on the content of its inputs through these stamps, so it is redone
+# only when an input really changed, and a saved database restarts the run from there.
+content = $(addprefix $(PHYSICAL_STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(PHYSICAL_STAMPS)/%.md5: % physical-always
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: physical-always floorplan place check-floorplan check-placement
+physical-always:
+
+LIBRARY_INPUTS := $(PHYSICAL_FLOW)/library.tcl $(PHYSICAL_FLOW)/settings/library.tcl
+GEOMETRY_INPUTS := $(PHYSICAL_FLOW)/layout_data.py $(wildcard $(PHYSICAL_FLOW)/settings/*.tcl) $(SYNTH_NETLIST)
+
+# outline and macro slots
+$(FLOORPLAN_DIR)/geometry.json $(FLOORPLAN_DIR)/geometry.tcl &: \
+		$(call content,$(PHYSICAL_FLOW)/floorplan.py $(GEOMETRY_INPUTS))
+	@mkdir -p $(FLOORPLAN_DIR)
+	$(PYTHON) $(PHYSICAL_FLOW)/floorplan.py --netlist $(SYNTH_NETLIST) --top $(DESIGN_TOP) \
+		--platform $(ASAP7_DIR) --settings $(PHYSICAL_FLOW)/settings \
+		--json $(FLOORPLAN_DIR)/geometry.json --tcl $(FLOORPLAN_DIR)/geometry.tcl
+
+# pin positions
+$(FLOORPLAN_DIR)/pins.tcl: $(call content,$(PHYSICAL_FLOW)/pins.py $(GEOMETRY_INPUTS) $(FLOORPLAN_DIR)/geometry.json)
+	$(PYTHON) $(PHYSICAL_FLOW)/pins.py --netlist $(SYNTH_NETLIST) --top $(DESIGN_TOP) \
+		--platform $(ASAP7_DIR) --settings $(PHYSICAL_FLOW)/settings \
+		--geometry $(FLOORPLAN_DIR)/geometry.json --tcl $@
+
+# layout stages, each from the database of the one before
+define layout_stage
+	@mkdir -p $(dir $(2))
+	@echo "$(notdir $(1)): running, log in $(2)"
+	$(PHYSICAL_ENV) $(PNR) $(1) 2>&1 | tee $(2) | { grep --line-buffered -E '^[a-z]+: |Error|ERROR' || true; }
+endef
+
+$(FLOORPLAN_DIR)/1_floorplan.odb $(FLOORPLAN_DIR)/pin_order.csv &: $(call content,$(PHYSICAL_FLOW)/floorplan.tcl \
+		$(LIBRARY_INPUTS) $(PHYSICAL_FLOW)/settings/floorplan.tcl $(SYNTH_NETLIST) $(FUNC_SDC) \
+		$(FLOORPLAN_DIR)/geometry.tcl $(FLOORPLAN_DIR)/pins.tcl)
+	$(call layout_stage,$(PHYSICAL_FLOW)/floorplan.tcl,$(FLOORPLAN_DIR)/logs/1_floorplan.log)
+
+$(FLOORPLAN_DIR)/2_scan_swap.odb $(FLOORPLAN_DIR)/scan_excluded.txt &: $(call content,$(PHYSICAL_FLOW)/scan_swap.tcl \
+		$(LIBRARY_INPUTS) $(PHYSICAL_FLOW)/settings/scan.tcl $(FLOORPLAN_DIR)/1_floorplan.odb)
+	$(call layout_stage,$(PHYSICAL_FLOW)/scan_swap.tcl,$(FLOORPLAN_DIR)/logs/2_scan_swap.log)
+
+$(FLOORPLAN_DIR)/3_pdn.odb: $(call content,$(PHYSICAL_FLOW)/pdn.tcl $(LIBRARY_INPUTS) $(PHYSICAL_FLOW)/settings/pdn.tcl \
+		$(PHYSICAL_FLOW)/settings/floorplan.tcl $(FLOORPLAN_DIR)/2_scan_swap.odb)
+	$(call layout_stage,$(PHYSICAL_FLOW)/pdn.tcl,$(FLOORPLAN_DIR)/logs/3_pdn.log)
+
+$(PLACE_DIR)/4_place_initial.odb: $(call content,$(PHYSICAL_FLOW)/place_initial.tcl $(LIBRARY_INPUTS) \
+		$(PHYSICAL_FLOW)/settings/place.tcl $(PHYSICAL_FLOW)/settings/route.tcl $(FUNC_SDC) \
+		$(FLOORPLAN_DIR)/3_pdn.odb)
+	$(call layout_stage,$(PHYSICAL_FLOW)/place_initial.tcl,$(PLACE_DIR)/logs/4_place_initial.log)
+
+$(PLACE_DIR)/5_scan_stitch.odb $(PLACE_DIR)/scan_chains.txt &: $(call content,$(PHYSICAL_FLOW)/scan_stitch.tcl \
+		$(LIBRARY_INPUTS) $(PHYSICAL_FLOW)/settings/scan.tcl $(FUNC_SDC) $(FLOORPLAN_DIR)/scan_excluded.txt \
+		$(PLACE_DIR)/4_place_initial.odb)
+	$(call layout_stage,$(PHYSICAL_FLOW)/scan_stitch.tcl,$(PLACE_DIR)/logs/5_scan_stitch.log)
+
+PLACED := $(PLACE_DIR)/placed.odb $(PLACE_DIR)/placed.def $(PLACE_DIR)/placed.v
+
+$(PLACED) &: $(call content,$(PHYSICAL_FLOW)/place.tcl $(LIBRARY_INPUTS) $(PHYSICAL_FLOW)/settings/place.tcl \
+		$(PHYSICAL_FLOW)/settings/route.tcl $(FUNC_SDC) $(PLACE_DIR)/5_scan_stitch.odb)
+	$(call layout_stage,$(PHYSICAL_FLOW)/place.tcl,$(PLACE_DIR)/logs/6_place.log)
+
+$(PLACE_DIR)/placed.png: $(call content,$(PHYSICAL_FLOW)/picture.tcl $(PLACE_DIR)/placed.def)
+	$(PHYSICAL_ENV) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) $(PHYSICAL_FLOW)/picture.tcl \
+		> $(PLACE_DIR)/logs/picture.log 2>&1
+	@grep '^picture: ' $(PLACE_DIR)/logs/picture.log
+
+floorplan: $(FLOORPLAN_DIR)/3_pdn.odb
+
+place: $(PLACED) $(PLACE_DIR)/placed.png
+	@cat $(PLACE_DIR)/reports/setup_summary.rpt
+
+check-placement: $(PLACED)
+	$(PHYSICAL_ENV) $(PNR) $(PHYSICAL_FLOW)/place_gate.tcl 2>&1 | tee $(PLACE_DIR)/logs/gate.log \
+		| { grep --line-buffered -E '^gate: |Error' || true; }
+
+check-floorplan: $(PLACED)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --netlist $(SYNTH_NETLIST) \
+		--top $(DESIGN_TOP) --platform $(ASAP7_DIR) --settings $(PHYSICAL_FLOW)/settings \
+		--chains $(PLACE_DIR)/scan_chains.txt
+
+clean::
+	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(PHYSICAL_STAMPS)
