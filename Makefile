@@ -1,0 +1,54 @@
+# Coua-EQA build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+# Symbols correlated per core cycle, 64 or 32.
+LANES ?= 64
+ifeq ($(filter 32 64,$(LANES)),)
+$(error LANES must be 32 or 64, not '$(LANES)')
+endif
+
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+SYNTH_DIR := $(BUILD)/synth/lanes$(LANES)
+SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
+
+# physical stages, once the layout flow is in place
+ifneq ($(wildcard flow/physical.mk),)
+include flow/physical.mk
+endif
+
+# The equivalence check takes the last netlist of the flow. The physical stages point it at the placed netlist with scan.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_SCAN ?= 0
+
+include tools/tools.mk
+
+.PHONY: synth equiv clean
+
+# synthesis
+SLVT_LIMIT_PCT := 25
+MACRO_COUNT := 10
+
+synth: $(SYNTH_NETLIST)
+	@echo "synth: results for LANES=$(LANES) in $(SYNTH_DIR)"
+	@sed 's/^/synth:   /' $(SYNTH_DIR)/summary.txt
+	@sed 's/^/synth:   worst slack (ps) /' $(SYNTH_DIR)/clocks.txt
+	@awk -v limit=$(SLVT_LIMIT_PCT) -v macros=$(MACRO_COUNT) ' \
+		{ value[$$1] = $$2 } \
+		END { \
+			if (!("slvt_share_pct" in value) || !("macros" in value)) { print "synth: FAIL, the summary is incomplete"; exit 1 } \
+			if (value["macros"] != macros) { print "synth: FAIL, " value["macros"] " SRAM macros, not " macros; exit 1 } \
+			if (value["slvt_share_pct"] > limit) { print "synth: FAIL, SLVT share " value["slvt_share_pct"] "% is over " limit "%"; exit 1 } \
+			print "synth: PASS, SLVT share " value["slvt_share_pct"] "% of at most " limit "%" \
+		}' $(SYNTH_DIR)/summary.txt
+	@awk '$$2 == "none" { print "synth: FAIL, no path is timed to " $$1; failed = 1 } END { exit failed }' $(SYNTH_DIR)/clocks.txt
+
+# equivalence
+equiv: $(EQUIV_DIR)/passed
+
+clean::
+	rm -rf $(BUILD)/synth $(BUILD)/equiv

@@ -1,0 +1,172 @@
+Timing constraints
+==================
+
+Coua-EQA is timed in two modes. In the functional mode (``constraints/func.sdc``)
+the DSP port runs on ``clk_rx``, the correlation engine on ``clk_core`` and the
+AXI4-Lite slave on ``clk_cfg``, the divided core clock. In the scan shift mode
+(``constraints/shift.sdc``) one clock, ``scan_clk``, reaches every flop through
+the root clock muxes. Both files are in picoseconds and femtofarads, the units of
+the ASAP7 libraries, and both are read unchanged by synthesis, by the layout flow
+and by sign-off.
+
+Clocks
+------
+
+================  ============  ==================================================
+Clock             Period (ps)   Derivation
+================  ============  ==================================================
+``clk_rx``        1204.4        53.125 GBd / 64 = 830.08 MHz is 1204.7 ps. The line
+                                may run 200 ppm fast, which gives 1204.46 ps, and
+                                the period is rounded down.
+``clk_core``      941.1         1.0625 GHz is 941.18 ps, rounded down.
+``clk_cfg``       1882.2        Two core periods. It is created on the ``GCLK`` pin
+                                of the divider's clock gate with edges 1, 2 and 5 of
+                                ``clk_core``, so it is high for half a core period
+                                and rises with every other core edge.
+``scan_clk``      10000         100 MHz from the tester, shift mode only.
+================  ============  ==================================================
+
+``clk_cfg`` is named on the leaf pin of the clock gate
+(``u_divider.u_gate.u_icg/GCLK``), never on the wrapper's module pin, because
+sign-off reads the layout flat. ``clk_core`` and ``clk_cfg`` are timed against
+each other as ordinary synchronous clocks in both directions.
+
+Uncertainty and variation
+-------------------------
+
+The setup uncertainty is 36 ps on ``clk_rx``, 30 ps on ``clk_core``, 55 ps on
+``clk_cfg`` and 100 ps on ``scan_clk``, about 3% of each functional period and
+1% of the scan period. The hold uncertainty is 10 ps on every clock. Cell and net
+delays are derated by 5% early and late. The snapshot SRAM has only a typical
+Liberty view, so its cell delays are derated by 10% each way, and every SRAM
+timing figure must be read as an estimate.
+
+Port budgets
+------------
+
+Each port delay counts from the mean clock arrival at the port registers. Before
+the clock tree is built, ``at_mean_arrival`` gives only the clock. Once the tree
+is built, it also names a reference register whose arrival is nearest the mean.
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Max (ps)
+     - Min (ps)
+     - Share of the period
+   * - ``dsp_sample``, ``dsp_decision``, ``dsp_error`` (in)
+     - ``clk_rx``
+     - 785
+     - 20
+     - 65%
+   * - ``dsp_coef``, ``dsp_coef_commit`` (out)
+     - ``clk_rx``
+     - 785
+     - -15
+     - 65%
+   * - ``afe_ctle_peak``, ``cfg_phase`` (out)
+     - ``clk_core``
+     - 470
+     - 0
+     - 50%
+   * - AXI4-Lite inputs and outputs, ``cfg_irq``
+     - ``clk_cfg``
+     - 847
+     - 0
+     - 45%
+   * - ``scan_in``, ``scan_en`` (in), ``scan_out`` (out)
+     - ``scan_clk``
+     - 4000
+     - 0
+     - 40%
+
+The 785 ps DSP budget is 65.2% of the ``clk_rx`` period, and the -15 ps minimum
+output delay is the hold time of the FFE's shadow registers. In shift mode the
+functional ports reach flops that ``scan_clk`` clocks, so they are timed against
+``scan_clk`` at the same 40%.
+
+Case analysis
+-------------
+
+==============  ==========  ==========
+Port            ``func``    ``shift``
+==============  ==========  ==========
+``test_mode``   0           1
+``scan_en``     0           1
+==============  ==========  ==========
+
+Crossings
+---------
+
+``clk_rx`` is asynchronous to ``clk_core`` and ``clk_cfg``. Every crossing path
+is bounded on its own by ``set_max_delay -ignore_clock_latency`` and has its hold
+check removed by ``set_false_path -hold``. No exception covers a whole clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Bound (ps)
+   * - commit request
+     - ``u_tap_update.commit_request``
+     - ``u_coef_port.u_request_sync.meta``
+     - 300
+   * - commit bank, 360 bits
+     - ``u_tap_update.commit_bank``
+     - ``clk_rx`` port registers
+     - 941.1
+   * - arm request
+     - ``u_adapt_ctrl.arm``
+     - ``u_capture.u_arm_sync.meta``
+     - 941.1
+   * - capture settings
+     - ``u_adapt_ctrl.holdoff``, ``u_adapt_ctrl.trigger_mode``
+     - ``u_capture.holdoff_count``, ``u_capture.software_trigger``
+     - 941.1
+   * - software trigger
+     - ``u_cfg_regs.trigger_level``
+     - ``u_capture.u_trigger_sync.meta``
+     - 941.1
+   * - capture done
+     - ``u_capture.done``
+     - ``u_adapt_ctrl.u_done_sync.meta``
+     - 941.1
+   * - rx reset released
+     - ``u_rx_reset_sync.rst_n``
+     - ``u_adapt_ctrl.u_rx_ready_sync.meta``
+     - 941.1
+   * - commit acknowledge
+     - ``u_coef_port.commit_ack``
+     - ``u_tap_update.u_ack_sync.meta``
+     - 941.1
+   * - ``rx_rst_n``, ``core_rst_n``
+     - port
+     - reset synchronizers
+     - 941.1
+
+One core period is shorter than the period of either receiving clock, so a value
+that crosses reaches its synchronizer within one cycle of the receiving clock, and
+the latencies counted in the specification hold. The held data (commit bank and
+capture settings) is launched together with its request and is loaded on the
+third ``clk_rx`` edge after the request at the earliest, after two synchronizer
+stages and the load enable. It therefore has at least two ``clk_rx`` periods
+(2408.8 ps) to settle, against its bound of 941.1 ps.
+
+The commit request has the tighter bound of 300 ps because it sets the commit
+latency. Counting one edge lost to metastability, the port registers load on the
+fourth ``clk_rx`` edge after the bank copy, so the latency is at most
+0.3 + 4 x 1.2044 = 5.12 ns, within the limit of five ``clk_rx`` periods (6.02 ns).
+
+Checking the constraints
+------------------------
+
+You can hold a netlist or a placed DEF to these constraints with
+``signoff run signoff/coua_eqa.toml --early FILE``, which checks the budgets,
+uncertainties, derates, drivers, loads and exceptions in both modes. A crossing
+that lost its bound shows up in synthesis as a path between ``clk_rx`` and a core
+clock with a required time near zero, in ``build/synth/lanesN/clocks.txt``.
