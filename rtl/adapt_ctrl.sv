@@ -92,6 +92,7 @@ module adapt_ctrl (
     logic [15:0] cycle_count;
     logic        rb_issued;
     logic        shadow_clk;
+    logic        snapshot_valid_next;
 
     // Synchronize the rx status
     bit_sync #(
@@ -142,6 +143,7 @@ module adapt_ctrl (
     assign capture_seen = state == CAPTURE && done_synced;
     assign results_ready = (corr_seen | corr_valid) & (stats_seen | stats_done);
     assign commit_finished = state == COMMIT && commit_done;
+    assign snapshot_valid_next = capture_seen | (snapshot_valid & ~start_now);
 
     always_comb begin
         state_next = state;
@@ -190,15 +192,22 @@ module adapt_ctrl (
             update_start <= state == CORRELATE && results_ready;
             corr_seen <= state_next == CORRELATE && (corr_seen | corr_valid);
             stats_seen <= state_next == CORRELATE && (stats_seen | stats_done);
-            if (capture_seen)
-                snapshot_valid <= 1'b1;
-            else if (start_now)
-                snapshot_valid <= 1'b0;
+            snapshot_valid <= snapshot_valid_next;
         end
     end
 
-    assign busy = ~idle;
-    assign readback_ready = idle & ctrl_hold & snapshot_valid;
+    // Register the status that the register file checks, from the next state,
+    // so that it crosses into clk_cfg from flops. ctrl_hold changes only on a
+    // cfg edge and is taken up on the core edge after it, before the next cfg edge.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+            readback_ready <= 1'b0;
+        end else begin
+            busy <= state_next != IDLE;
+            readback_ready <= state_next == IDLE && ctrl_hold && snapshot_valid_next;
+        end
+    end
 
     // Copy the settings when arm rises
     clock_gate u_shadow_gate (

@@ -88,6 +88,15 @@ module cfg_regs (
     logic [1:0]  irq_status_next;
     logic [1:0]  irq_enable_next;
     logic        rb_half;
+    logic [31:0][9:0] coef_low;
+    logic [3:0][9:0] coef_high;
+    logic [31:0][14:0] corr_low;
+    logic [3:0][14:0] corr_high;
+
+    // Split the banks at entry 32, so that every select stays inside its part.
+    // Indices 36 to 63 then pick an entry of the upper part, and the decode refuses them.
+    assign {coef_high, coef_low} = working_bank;
+    assign {corr_high, corr_low} = corr_total;
 
     // Merge the strobed bytes into a register word
     function automatic logic [27:0] merge(input logic [27:0] current, input logic [27:0] data,
@@ -178,7 +187,7 @@ module cfg_regs (
 
     always_comb begin
         if (write_coef) begin
-            write_current = {18'd0, working_bank[10 * write_index +: 10]};
+            write_current = {18'd0, write_index[5] ? coef_high[write_index[1:0]] : coef_low[write_index[4:0]]};
         end else begin
             case (write_index)
                 CTRL: write_current = ctrl_word[27:0];
@@ -311,8 +320,8 @@ module cfg_regs (
     assign read_coef = read_address[15:8] == 8'h01 && read_index < 6'd36;
     assign read_corr = read_address[15:8] == 8'h02 && read_index < 6'd36;
     assign read_snapshot = read_address[15];
-    assign coef_word = working_bank[10 * read_index +: 10];
-    assign corr_word = corr_total[15 * read_index +: 15];
+    assign coef_word = read_index[5] ? coef_high[read_index[1:0]] : coef_low[read_index[4:0]];
+    assign corr_word = read_index[5] ? corr_high[read_index[1:0]] : corr_low[read_index[4:0]];
 
     always_comb begin
         read_value = 32'd0;

@@ -7,7 +7,7 @@ module corr_tap #(
     input  logic             clk_pipeline,
     input  logic             clk_accumulator,
     input  logic             rst_n,
-    input  logic             sum_first,
+    input  logic             count_first,
     input  logic [LANES-1:0] error,
     input  logic [LANES-1:0] sign,
     input  logic [LANES-1:0] sign_valid,
@@ -23,6 +23,7 @@ module corr_tap #(
     logic [LANES-1:0] positive;
     logic [GROUPS-1:0][3:0] group_count;
     logic [6:0] product_count;
+    logic sum_first;
     logic [14:0] first_total;
     logic [14:0] running_total;
 
@@ -36,12 +37,13 @@ module corr_tap #(
         end
     end
 
-    // Add the group counts
+    // Add the group counts, and keep this tap's own copy of the restart
     always_ff @(posedge clk_pipeline) begin
         product_count <= add_groups(group_count);
+        sum_first <= count_first;
     end
 
-    // Accumulate 2P, selecting the restart after the adders to keep the wide sum_first fanout off the carry chain
+    // Accumulate 2P, selecting the restart after the adders
     assign first_total = START + {7'd0, product_count, 1'b0};
     assign running_total = total + {7'd0, product_count, 1'b0};
 

@@ -20,7 +20,6 @@ module correlator #(
     logic count_first;
     logic count_last;
     logic sum_valid;
-    logic sum_first;
     logic sum_last;
     logic clk_pipeline;
     logic clk_accumulator;
@@ -41,7 +40,6 @@ module correlator #(
     always_ff @(posedge clk) begin
         count_first <= beat_first;
         count_last <= beat_last;
-        sum_first <= count_first;
         sum_last <= count_last;
     end
 
@@ -69,7 +67,7 @@ module correlator #(
             .clk_pipeline    (clk_pipeline),
             .clk_accumulator (clk_accumulator),
             .rst_n           (rst_n),
-            .sum_first       (sum_first),
+            .count_first     (count_first),
             .error           (beat_error),
             .sign            (beat_sign[35-k +: LANES]),
             .sign_valid      (beat_sign_valid[35-k +: LANES]),

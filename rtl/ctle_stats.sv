@@ -33,6 +33,9 @@ module ctle_stats #(
     localparam int HALF_EIGHTS = EIGHTS / 2;
     localparam int HALF_SIXTEENS = SIXTEENS / 2;
 
+    logic magnitude_valid;
+    logic magnitude_first;
+    logic magnitude_last;
     logic pair_valid;
     logic pair_first;
     logic pair_last;
@@ -47,7 +50,12 @@ module ctle_stats #(
     logic beat_sum_last;
     logic clk_pipeline;
     logic clk_accumulator;
+    logic clk_multiply;
 
+    logic [LANES-1:0][6:0] hf_lane_magnitude;
+    logic [LANES-1:0] hf_lane_negative;
+    logic [LANES-1:0][6:0] lf_lane_magnitude;
+    logic [LANES-1:0] lf_lane_negative;
     logic [LANES-1:0][6:0] hf_magnitude;
     logic [LANES-1:0] hf_negative;
     logic [LANES-1:0][6:0] lf_magnitude;
@@ -74,16 +82,20 @@ module ctle_stats #(
     logic [13:0] lf_beat;
     logic [3:0][12:0] level_beat_sum;
     logic [3:0][6:0] level_beat_count;
+    logic [3:0][12:0] level_delay_sum;
+    logic [3:0][6:0] level_delay_count;
 
+    logic multiply_load;
     logic multiplying;
     logic comparing;
-    logic [3:0] multiply_steps;
-    logic [12:0] low_multiplier;
-    logic [12:0] high_multiplier;
+    logic [4:0] multiply_steps;
+    logic [19:0] lf_multiplier;
+    logic [12:0] low_multiplicand;
+    logic [12:0] high_multiplicand;
     logic [32:0] low_product;
     logic [32:0] high_product;
-    logic [20:0] low_partial;
-    logic [20:0] high_partial;
+    logic [13:0] low_partial;
+    logic [13:0] high_partial;
     logic [32:0] scaled_hf;
     logic raise_peak;
     logic lower_peak;
@@ -91,12 +103,14 @@ module ctle_stats #(
     // Follow each beat down the pipeline
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            magnitude_valid <= 1'b0;
             pair_valid <= 1'b0;
             group_valid <= 1'b0;
             half_valid <= 1'b0;
             beat_sum_valid <= 1'b0;
         end else begin
-            pair_valid <= beat_valid;
+            magnitude_valid <= beat_valid;
+            pair_valid <= magnitude_valid;
             group_valid <= pair_valid;
             half_valid <= group_valid;
             beat_sum_valid <= half_valid;
@@ -104,8 +118,10 @@ module ctle_stats #(
     end
 
     always_ff @(posedge clk) begin
-        pair_first <= beat_first;
-        pair_last <= beat_last;
+        magnitude_first <= beat_first;
+        magnitude_last <= beat_last;
+        pair_first <= magnitude_first;
+        pair_last <= magnitude_last;
         group_first <= pair_first;
         group_last <= pair_last;
         half_first <= group_first;
@@ -116,7 +132,7 @@ module ctle_stats #(
 
     clock_gate u_pipeline_gate (
         .clk         (clk),
-        .enable      (beat_valid || pair_valid || group_valid || half_valid),
+        .enable      (beat_valid || magnitude_valid || pair_valid || group_valid || half_valid),
         .test_enable (scan_en),
         .gated_clk   (clk_pipeline)
     );
@@ -148,25 +164,27 @@ module ctle_stats #(
         assign sum = current + previous;
 
         // Keep the one's complement and count the missing one separately
-        assign hf_magnitude[i] = present ? (difference[6:0] ^ {7{difference[7]}}) : 7'd0;
-        assign hf_negative[i] = present && difference[7];
-        assign lf_magnitude[i] = present ? (sum[6:0] ^ {7{sum[7]}}) : 7'd0;
-        assign lf_negative[i] = present && sum[7];
+        assign hf_lane_magnitude[i] = present ? (difference[6:0] ^ {7{difference[7]}}) : 7'd0;
+        assign hf_lane_negative[i] = present && difference[7];
+        assign lf_lane_magnitude[i] = present ? (sum[6:0] ^ {7{sum[7]}}) : 7'd0;
+        assign lf_lane_negative[i] = present && sum[7];
     end
 
-    // Add lane pairs and sort samples by level
+    // Register the magnitudes
+    always_ff @(posedge clk_pipeline) begin
+        hf_magnitude <= hf_lane_magnitude;
+        hf_negative <= hf_lane_negative;
+        lf_magnitude <= lf_lane_magnitude;
+        lf_negative <= lf_lane_negative;
+    end
+
+    // Add lane pairs
     always_ff @(posedge clk_pipeline) begin
         for (int j = 0; j < PAIRS; j++) begin
             hf_pair[j] <= {1'b0, hf_magnitude[2*j]} + {1'b0, hf_magnitude[2*j+1]} + {7'd0, hf_negative[2*j]};
             hf_pair_carry[j] <= hf_negative[2*j+1];
             lf_pair[j] <= {1'b0, lf_magnitude[2*j]} + {1'b0, lf_magnitude[2*j+1]} + {7'd0, lf_negative[2*j]};
             lf_pair_carry[j] <= lf_negative[2*j+1];
-        end
-        for (int d = 0; d < 4; d++) begin
-            for (int q = 0; q < QUADS; q++) begin
-                quad_sum[d][q] <= level_quad_sum(beat_sample[28*q +: 28], beat_decision[8*q +: 8], 2'(d));
-                quad_count[d][q] <= level_quad_count(beat_decision[8*q +: 8], 2'(d));
-            end
         end
     end
 
@@ -176,6 +194,34 @@ module ctle_stats #(
             hf_group[g] <= energy_group(hf_pair[4*g +: 4], hf_pair_carry[4*g +: 4]);
             lf_group[g] <= energy_group(lf_pair[4*g +: 4], lf_pair_carry[4*g +: 4]);
         end
+    end
+
+    // Add each half of the groups
+    always_ff @(posedge clk_pipeline) begin
+        for (int h = 0; h < 2; h++) begin
+            hf_half[h] <= half_energy(hf_group[HALF_EIGHTS*h +: HALF_EIGHTS]);
+            lf_half[h] <= half_energy(lf_group[HALF_EIGHTS*h +: HALF_EIGHTS]);
+        end
+    end
+
+    // Add the two halves of one beat
+    always_ff @(posedge clk_pipeline) begin
+        hf_beat <= {1'b0, hf_half[0]} + {1'b0, hf_half[1]};
+        lf_beat <= {1'b0, lf_half[0]} + {1'b0, lf_half[1]};
+    end
+
+    // Sort samples by level in quads
+    always_ff @(posedge clk_pipeline) begin
+        for (int d = 0; d < 4; d++) begin
+            for (int q = 0; q < QUADS; q++) begin
+                quad_sum[d][q] <= level_quad_sum(beat_sample[28*q +: 28], beat_decision[8*q +: 8], 2'(d));
+                quad_count[d][q] <= level_quad_count(beat_decision[8*q +: 8], 2'(d));
+            end
+        end
+    end
+
+    // Add groups of quads
+    always_ff @(posedge clk_pipeline) begin
         for (int d = 0; d < 4; d++) begin
             for (int g = 0; g < SIXTEENS; g++) begin
                 group_sum[d][g] <= 11'(signed'(quad_sum[d][4*g])) + 11'(signed'(quad_sum[d][4*g+1]))
@@ -186,11 +232,9 @@ module ctle_stats #(
         end
     end
 
-    // Add each half of the groups
+    // Add each half of the level groups
     always_ff @(posedge clk_pipeline) begin
         for (int h = 0; h < 2; h++) begin
-            hf_half[h] <= half_energy(hf_group[HALF_EIGHTS*h +: HALF_EIGHTS]);
-            lf_half[h] <= half_energy(lf_group[HALF_EIGHTS*h +: HALF_EIGHTS]);
             for (int d = 0; d < 4; d++) begin
                 level_half_sum[d][h] <= half_level_sum(group_sum[d][HALF_SIXTEENS*h +: HALF_SIXTEENS]);
                 level_half_count[d][h] <= half_level_count(group_count[d][HALF_SIXTEENS*h +: HALF_SIXTEENS]);
@@ -198,14 +242,20 @@ module ctle_stats #(
         end
     end
 
-    // Add the two halves of one beat
+    // Add the level halves of one beat
     always_ff @(posedge clk_pipeline) begin
-        hf_beat <= {1'b0, hf_half[0]} + {1'b0, hf_half[1]};
-        lf_beat <= {1'b0, lf_half[0]} + {1'b0, lf_half[1]};
         for (int d = 0; d < 4; d++) begin
             level_beat_sum[d] <= 13'(signed'(level_half_sum[d][0])) + 13'(signed'(level_half_sum[d][1]));
             level_beat_count[d] <= {1'b0, level_half_count[d][0]} + {1'b0, level_half_count[d][1]};
         end
+    end
+
+    // Hold the level totals of a beat for one stage.
+    // The energy path has one stage more (the registered magnitudes), and
+    // this is the narrowest point of the level path at which to match it.
+    always_ff @(posedge clk_pipeline) begin
+        level_delay_sum <= level_beat_sum;
+        level_delay_count <= level_beat_count;
     end
 
     // Accumulate over the snapshot
@@ -219,20 +269,30 @@ module ctle_stats #(
             hf_energy <= {6'd0, hf_beat};
             lf_energy <= {6'd0, lf_beat};
             for (int d = 0; d < 4; d++) begin
-                level_sum[20*d +: 20] <= 20'(signed'(level_beat_sum[d]));
-                level_count[14*d +: 14] <= {7'd0, level_beat_count[d]};
+                level_sum[20*d +: 20] <= 20'(signed'(level_delay_sum[d]));
+                level_count[14*d +: 14] <= {7'd0, level_delay_count[d]};
             end
         end else begin
             hf_energy <= hf_energy + {6'd0, hf_beat};
             lf_energy <= lf_energy + {6'd0, lf_beat};
             for (int d = 0; d < 4; d++) begin
-                level_sum[20*d +: 20] <= level_sum[20*d +: 20] + 20'(signed'(level_beat_sum[d]));
-                level_count[14*d +: 14] <= level_count[14*d +: 14] + {7'd0, level_beat_count[d]};
+                level_sum[20*d +: 20] <= level_sum[20*d +: 20] + 20'(signed'(level_delay_sum[d]));
+                level_count[14*d +: 14] <= level_count[14*d +: 14] + {7'd0, level_delay_count[d]};
             end
         end
     end
 
-    // Multiply LF by both thresholds, low multiplier bit first, one bit per cycle
+    // Start the multiply once LF holds the whole snapshot. The load is a
+    // register because it selects the start value of 112 flops.
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            multiply_load <= 1'b0;
+        else
+            multiply_load <= beat_sum_valid && beat_sum_last;
+    end
+
+    // Multiply both thresholds by LF, low LF bit first, one bit per cycle.
+    // Stepping through the 20 bits of LF keeps each add to 13 bits.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             multiplying <= 1'b0;
@@ -241,31 +301,39 @@ module ctle_stats #(
             multiply_steps <= '0;
         end else begin
             stats_done <= comparing;
-            comparing <= multiplying && multiply_steps == 4'd12;
-            if (beat_sum_valid && beat_sum_last) begin
+            comparing <= multiplying && multiply_steps == 5'd19;
+            if (multiply_load) begin
                 multiplying <= 1'b1;
                 multiply_steps <= '0;
             end else if (multiplying) begin
-                multiplying <= multiply_steps != 4'd12;
-                multiply_steps <= multiply_steps + 4'd1;
+                multiplying <= multiply_steps != 5'd19;
+                multiply_steps <= multiply_steps + 5'd1;
             end
         end
     end
 
-    assign low_partial = {1'b0, low_product[32:13]} + (low_multiplier[0] ? {1'b0, lf_energy} : 21'd0);
-    assign high_partial = {1'b0, high_product[32:13]} + (high_multiplier[0] ? {1'b0, lf_energy} : 21'd0);
+    // Clock the multiply only while it runs
+    clock_gate u_multiply_gate (
+        .clk         (clk),
+        .enable      (multiply_load || multiplying),
+        .test_enable (scan_en),
+        .gated_clk   (clk_multiply)
+    );
 
-    always_ff @(posedge clk) begin
-        if (beat_sum_valid && beat_sum_last) begin
-            low_multiplier <= {1'b0, target};
-            high_multiplier <= {1'b0, target} + {1'b0, hysteresis};
+    assign low_partial = {1'b0, low_product[32:20]} + (lf_multiplier[0] ? {1'b0, low_multiplicand} : 14'd0);
+    assign high_partial = {1'b0, high_product[32:20]} + (lf_multiplier[0] ? {1'b0, high_multiplicand} : 14'd0);
+
+    always_ff @(posedge clk_multiply) begin
+        if (multiply_load) begin
+            lf_multiplier <= lf_energy;
+            low_multiplicand <= {1'b0, target};
+            high_multiplicand <= {1'b0, target} + {1'b0, hysteresis};
             low_product <= '0;
             high_product <= '0;
-        end else if (multiplying) begin
-            low_multiplier <= low_multiplier >> 1;
-            high_multiplier <= high_multiplier >> 1;
-            low_product <= {low_partial, low_product[12:1]};
-            high_product <= {high_partial, high_product[12:1]};
+        end else begin
+            lf_multiplier <= lf_multiplier >> 1;
+            low_product <= {low_partial, low_product[19:1]};
+            high_product <= {high_partial, high_product[19:1]};
         end
     end
 
