@@ -69,7 +69,8 @@ domain's clock and may be one more when the port changes close to an edge.
        core logic enters reset on the same edge
      - the divider restarts on the 4th ``clk_core`` edge after the rise, the other
        ``clk_core`` and ``clk_cfg`` registers leave reset 4 ``clk_core`` cycles later,
-       and the AXI outputs return on the first ``clk_cfg`` edge after that
+       and the AXI outputs return on the ``clk_cfg`` edge after that, 10 or 11
+       ``clk_core`` edges after the rise
      - Every register of the adaptation engine, the AXI slave and the register file
        returns to its reset value. An iteration in progress is abandoned. The rx side
        sees ``arm`` fall and abandons its capture. ``dsp_coef`` keeps the last
@@ -267,9 +268,10 @@ AXI4-Lite slave
 The slave takes one write and one read at a time, and a write and a read may be in
 progress together. Write address and write data may arrive in either order or
 together; the write takes effect on the ``clk_cfg`` edge on which the later of the two
-is accepted, and ``cfg_bvalid`` rises on the next edge. A read returns ``cfg_rvalid``
-one ``clk_cfg`` cycle after ``cfg_arvalid`` is accepted for a register, and within 8
-``clk_cfg`` cycles for a snapshot word. ``cfg_awready``, ``cfg_wready`` and
+is accepted, and ``cfg_bvalid`` is driven high from the next edge, so the master first
+samples it on the second edge after acceptance. A register read drives ``cfg_rvalid``
+high from the edge after ``cfg_arvalid`` is accepted, and a snapshot word within 8
+``clk_cfg`` cycles. ``cfg_awready``, ``cfg_wready`` and
 ``cfg_arready`` are high whenever the slave can take that channel, also before a
 valid arrives.
 

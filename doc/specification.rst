@@ -227,3 +227,89 @@ every other ``clk_core`` and ``clk_cfg`` register four core cycles later, so the
 valid outputs and ``cfg_irq`` are ANDed with an enable register on ``clk_cfg`` that
 the synchronizer clears asynchronously and that is set only after the slave's own
 reset has ended, so no stale handshake reaches the pins.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle whose long west edge abuts the DSP. Utilization is the
+synthesized standard-cell area with scan flops, plus the macro area, over the core
+area. It starts at 54%, and the outline is computed from the measured area until
+the RTL is frozen. With 6,626 um2 of cells (scan flops included, run 002) and ten
+macros of 275.2 um2, the core needs (6,626 + 2,752) / 0.54 = 17,366 um2, which a 2:1
+core gives at 93.2 um by 186.3 um. The die adds a margin of 0.54 um east and west
+and twice that north and south, 94.23 um by 188.46 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - Width
+     - Contents
+   * - Port band
+     - 8 um
+     - 640 input and 361 output port registers beside their pins
+   * - Macro column A
+     - 8.36 um
+     - planes 0 to 4, mirrored (MY), pins facing east
+   * - Pin channel
+     - 16 um
+     - write-stage and read registers of all ten macros, the macro clock pins
+   * - Macro column B
+     - 8.36 um
+     - planes 5, 6, 9, 7 and 8 from south to north, unmirrored (R0), pins facing west
+   * - Core region
+     - the rest, about 50 um
+     - correlator, tap update and commit bank, CTLE statistics, sequencer, AXI slave
+
+The fakeregfile macro is 8.36 um by 33.6 um, with every signal pin on its west edge
+on M4 and M1 to M4 blocked. Each column stacks five macros at a pitch derived from
+the core height, between abutment (33.6 um) and 35.6 um, on the row and M4 track
+grid: at 186.3 um the pitch is 34.56 um. Planes 6 and 9, which the correlator reads
+for every tap, sit in column B at mid-height. A 2:1 core shorter than 168 um, which
+would come below about 4,800 um2 of cells, gets three columns of four, three and
+three macros instead.
+
+The west-edge pins are ordered by bit plane, so that each macro's 64 write bits enter
+directly west of it, and the coefficient outputs lie between them. This order is
+published with the hand-off views. ``clk_rx`` enters at the middle of the west edge,
+``clk_core`` at the middle of the east edge, ``afe_ctle_peak`` on the north edge and
+the AXI, scan, test and core reset pins on the south edge.
+
+About 1,000 nets cross each macro column on M6, the only horizontal layer above the
+macros' blockage, against about 2,800 M6 tracks over 186 um.
+
+Power grid
+----------
+
+Signal routing uses M1 to M7. The grid has M1 and M2 rails, vertical M5 straps of
+0.12 um at a 5.4 um pitch that also reach the macros' M4 supply pins (2.7 um over the
+macros), horizontal M6 straps of 0.288 um at 5.4 um, and vertical M7 straps of
+0.544 um at 10.8 um, which are the block's supply pins. The vias between M6 and M7 are
+drawn at a cut pitch of 0.08 um to keep the V6 spacing. At an estimated 60 mW, of
+which 20 mW is the macros at 2.0 mW each, the static drop must stay within 3% of the
+supply on each rail. The macro power is a planning figure, not a characterized one.
+
+Clock trees, scan and hold
+--------------------------
+
+``clk_rx`` serves the port band, the write stage and the macros' ``wclk`` pins.
+``clk_core`` serves the core region, the read registers and the macros' ``rclk``
+pins, and ``clk_cfg`` branches from it at the divider's clock gate. Each domain's skew
+is at most 80 ps and its insertion delay at most 350 ps (420 ps on ``clk_cfg``). In
+``shift``, ``scan_clk`` enters on the south edge and reaches both root muxes, so the
+three functional trees are built to a similar insertion of about 250 ps at SS, which
+leaves room for that route and keeps the skew over all flops within 80 ps. Input port
+registers may be clocked slightly early and output port registers slightly late,
+within sign-off's port-register window (30 ps of the mean), to hold the 20 ps and
+-15 ps minimum budgets without delay cells.
+
+Eight scan chains of equal length within 10% run from ``scan_in`` to ``scan_out``.
+Chains are ordered by domain, falling-edge flops head them, and a chain crosses a
+domain only where the lengths force it, through a lockup latch. The reset
+synchronizers and the AXI output enable, which have asynchronous clears, are left out
+of the chains and listed in ``build/floorplan/scan_excluded.txt``. ASAP7's scan flops
+have only an inverted output, so the shifted data inverts at every flop.
+
+Hold buffers must stay under 8% of the standard-cell area on the routed database,
+reported by clock pair. LVT is the main threshold, and SLVT is kept under 25% of the
+cells.

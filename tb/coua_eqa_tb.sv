@@ -40,6 +40,8 @@ module coua_eqa_tb;
   // Capture start bounds in clk_rx cycles after the first clk_rx edge that follows the request
   localparam int TRIGGER_LATENCY_MAX = 4;
   localparam int START_LATENCY_MAX = 12;
+
+  // Commit latency limit in clk_rx edges after the copy edge
   localparam int COMMIT_EDGES_MAX = 4;
 
   typedef struct packed {
@@ -312,7 +314,7 @@ module coua_eqa_tb;
   word_t case_planes [PLANES][ROWS];
   longint case_base = 0;
 
-  // Channel: PAM4 levels of 14 through 1 + 16/64 z^-1 + 6/64 z^-2, samples within +-3 of noise
+  // PAM4 at a level spacing of 14 through 1 + 16/64 z^-1 + 6/64 z^-2, with noise within +-3
   localparam int CHANNEL_GAIN = 14;
   int ffe [TAPS];
   int channel_symbols [128];
