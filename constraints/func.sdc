@@ -104,3 +104,21 @@ set_false_path -hold -from [get_cells {u_rx_reset_sync.rst_n$*}] -to [get_cells 
 # The commit acknowledge returns through a two-stage synchronizer.
 set_max_delay 941.1 -ignore_clock_latency -from [get_cells {u_coef_port.commit_ack$*}] -to [get_cells {u_tap_update.u_ack_sync.meta$*}]
 set_false_path -hold -from [get_cells {u_coef_port.commit_ack$*}] -to [get_cells {u_tap_update.u_ack_sync.meta$*}]
+
+# scan paths
+
+# scan_in and scan_out serve shift mode only. In func they meet flop scan inputs that scan_en deselects, in any of
+# the three domains, so bound them like asynchronous pins and drop their hold checks.
+set_max_delay 941.1 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 941.1 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+
+# A lockup latch hands a chain from one domain to the next during shift. In func it reaches only a scan input that
+# scan_en deselects, yet that setup check crosses domains, so it gets the crossing bound. The latches exist only
+# once the chains are stitched.
+set scan_lockups [get_cells -quiet scan_lockup_*]
+if {[llength $scan_lockups] > 0} {
+    set_max_delay 941.1 -ignore_clock_latency -from $scan_lockups
+    set_false_path -hold -from $scan_lockups
+}
