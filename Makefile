@@ -52,3 +52,15 @@ equiv: $(EQUIV_DIR)/passed
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/equiv
+
+# continuous integration, the README's test command
+.PHONY: ci model-test early
+
+model-test:
+	python3 -m pytest -q model
+
+early: $(PLACE_DIR)/placed.def
+	signoff run signoff/coua_eqa.toml --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff/early
+
+ci:
+	bash scripts/ci_checks.sh

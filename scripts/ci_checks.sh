@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+# Run one check and count its result
+check() {
+    local name="$1"
+    shift
+    local log="build/ci/$name.log"
+    mkdir -p build/ci
+    echo "ci: $name: $*"
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name: PASS ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Reference model
+check model make model-test
+
+# Lock, design, bench and mutants
+check function signoff run signoff/coua_eqa.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+
+# Synthesis and the flow through placement, with its gate
+check synthesis make synth
+check placement make place
+check placement-gate make check-placement
+
+# Equivalence of the placed netlist with the RTL
+check equivalence make equiv
+
+# Constraints and taps on the placed layout
+check early make early
+
+# Floorplan and scan targets
+check floorplan make check-floorplan
+
+echo "ci: failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
