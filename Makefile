@@ -26,6 +26,8 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_SCAN ?= 0
 
 include tools/tools.mk
+include tools/sim.mk
+include scripts/checks.mk
 
 .PHONY: synth equiv clean
 
