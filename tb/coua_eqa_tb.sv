@@ -1325,6 +1325,27 @@ module coua_eqa_tb;
     `CHECK(resp == OKAY, "write with address ahead of data not OKAY");
     expect_read(DEADZONE, 32'h0000_0888, "write with address ahead of data");
 
+    // Check partial strobes with data ahead of address and behind it.
+    // Complementary strobes in each order catch a held strobe that is stale or constant.
+    reg_write(UPDATE, 32'h0);
+    axi_write_ordered(UPDATE, 32'hFFFF_FFFF, 4'b0101, 2, 0, resp);
+    `CHECK(resp == OKAY, "strobed write with data ahead of address not OKAY");
+    expect_read(UPDATE, 32'h00FF_003F, "strobes 0101 with data ahead of address");
+    axi_write_ordered(UPDATE, 32'h0000_0000, 4'b1010, 3, 0, resp);
+    `CHECK(resp == OKAY, "strobed write with data ahead of address not OKAY");
+    expect_read(UPDATE, 32'h00FF_003F, "strobes 1010 with data ahead of address");
+    axi_write_ordered(UPDATE, 32'hFFFF_FFFF, 4'b1010, 2, 0, resp);
+    expect_read(UPDATE, 32'h01FF_3F3F, "strobes 1010 with data ahead of address");
+    axi_write_ordered(UPDATE, 32'h0000_0000, 4'b0101, 2, 0, resp);
+    expect_read(UPDATE, 32'h0100_3F00, "strobes 0101 with data ahead of address");
+    axi_write_ordered(UPDATE, 32'hFFFF_FFFF, 4'b0100, 0, 2, resp);
+    `CHECK(resp == OKAY, "strobed write with address ahead of data not OKAY");
+    expect_read(UPDATE, 32'h01FF_3F00, "strobe 0100 with address ahead of data");
+    axi_write_ordered(UPDATE, 32'h0000_0000, 4'b1011, 0, 3, resp);
+    expect_read(UPDATE, 32'h00FF_0000, "strobes 1011 with address ahead of data");
+    reg_write(UPDATE, 32'h01FF_0000);
+    `NOTE("partial strobes checked in both orders of address and data");
+
     // Write from random clk_core offsets and lose nothing
     for (int k = 0; k < tap_count; k++) begin
       values[k] = pick_range(-512, 511);
@@ -1383,6 +1404,11 @@ module coua_eqa_tb;
     logic [1:0] resp;
     logic [1:0] write_resp;
     int mismatches = 0;
+    longint loop_edge;
+    longint first_done_edge;
+    int loop_rows [] = '{1, 2, 63, 64, 126, 127};
+    int corr [TAPS];
+    logic [31:0] count_before;
 
     s = '{step: 3, leak: 1, clamp: 400, deadzone: 100, target: 300, hysteresis: 40, ctle_enable: 1};
     write_settings(s);
@@ -1458,6 +1484,40 @@ module coua_eqa_tb;
     wait_idle("stop");
     clear_irq();
     `NOTE("readback during iterations refused, hold release during a read served");
+
+    // Stop a running loop with hold during its second correlation
+    reg_read(ITERATIONS, count_before);
+    loop_edge = rx_edges;
+    reg_write(CTRL, 32'h1);
+    wait_irq(3000, "first iteration of the loop");
+    first_done_edge = rx_edges;
+    clear_irq();
+    wait_status(32'h70, 32'h20, 400, "second correlation of the loop");
+    wait_core_edges(40);
+    reg_write(CTRL, 32'h3);
+    wait_idle("loop stopped by hold");
+    expect_read(STATUS, 32'h6, "STATUS after hold stopped the loop");
+    expect_read(ITERATIONS, count_before + 32'd2, "ITERATIONS after hold stopped the loop");
+
+    // Read the last window back and match the correlation totals to it
+    find_window(loop_edge, loop_rows, start);
+
+    // The first window ends a correlation and a commit before its interrupt, the second starts after it
+    `CHECK(start > first_done_edge - 64, $sformatf("held snapshot starts at cycle %0d, the first iteration ended at %0d",
+                                                 start, first_done_edge));
+    if (start >= 0) begin
+      window_from_ring(start);
+      correlate(corr);
+      for (int k = 0; k < tap_count; k++) begin
+        reg_read(CORR + 16'(4 * k), data);
+        `CHECK(data == 32'(corr[k]), $sformatf("loop stopped by hold: CORR[%0d] read %0d, the window gives %0d", k,
+                                              int'(data), corr[k]));
+      end
+    end
+    expect_read(STATUS, 32'h6, "STATUS after reading the held snapshot");
+    reg_write(CTRL, 32'h0);
+    clear_irq();
+    `NOTE($sformatf("hold stopped the loop with a readable snapshot of DSP cycles %0d to %0d", start, start + 127));
   endtask
 
   task automatic test_latency();
