@@ -19,6 +19,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 # physical stages, once the layout flow is in place
 ifneq ($(wildcard flow/physical.mk),)
 include flow/physical.mk
+include flow/views.mk
 endif
 
 # The equivalence check takes the last netlist of the flow. The physical stages point it at the placed netlist with scan.
@@ -66,3 +67,20 @@ early: $(PLACE_DIR)/placed.def
 
 ci:
 	bash scripts/ci_checks.sh
+
+# whole sign-off from a clean build: the command, then the project's own checks
+.PHONY: signoff own-checks
+
+own-checks:
+	@status=0; for target in check-floorplan check-layout check-views scan-shift reset-sim; do \
+		echo "own-checks: $$target"; \
+		$(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAIL"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL"; fi; exit $$status
+
+signoff:
+	$(MAKE) synth final views
+	@status=0; \
+	signoff run signoff/coua_eqa.toml -j 8 --out $(BUILD)/signoff/coua_eqa || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -31,7 +31,10 @@ $(PHYSICAL_STAMPS)/%.md5: % physical-always
 physical-always:
 
 LIBRARY_INPUTS := $(PHYSICAL_FLOW)/library.tcl $(PHYSICAL_FLOW)/settings/library.tcl
-GEOMETRY_INPUTS := $(PHYSICAL_FLOW)/layout_data.py $(wildcard $(PHYSICAL_FLOW)/settings/*.tcl) $(SYNTH_NETLIST)
+# settings of the stages after placement leave the floorplan alone
+BACK_SETTINGS := $(PHYSICAL_FLOW)/settings/cts.tcl $(PHYSICAL_FLOW)/settings/finish.tcl
+GEOMETRY_INPUTS := $(PHYSICAL_FLOW)/layout_data.py $(filter-out $(BACK_SETTINGS),$(wildcard $(PHYSICAL_FLOW)/settings/*.tcl)) \
+	$(SYNTH_NETLIST)
 
 # outline and macro slots
 $(FLOORPLAN_DIR)/geometry.json $(FLOORPLAN_DIR)/geometry.tcl &: \
@@ -102,5 +105,108 @@ check-floorplan: $(PLACED)
 		--top $(DESIGN_TOP) --platform $(ASAP7_DIR) --settings $(PHYSICAL_FLOW)/settings \
 		--chains $(PLACE_DIR)/scan_chains.txt
 
+# clock tree, routing and finishing
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+SIGNOFF_DIR := $(BUILD)/signoff
+SHIFT_SDC ?= constraints/shift.sdc
+PYTHON_EXE ?= /opt/eda/bin/python3
+ROUTE_STEP = global
+TIMING_MODES := func shift
+TIMING_CORNERS := SS TT FF
+
+# options of the tree builder that only the place-and-route tool takes, set in tools/
+CTS_TOOL_ARGS ?=
+
+BACK_ENV = $(PHYSICAL_ENV) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CTS_DIR=$(CTS_DIR) ROUTE_DIR=$(ROUTE_DIR) \
+	FINAL_DIR=$(FINAL_DIR) ROUTE_STEP=$(ROUTE_STEP) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
+TIMING_INPUTS := $(PHYSICAL_FLOW)/corners.tcl $(LIBRARY_INPUTS) $(PHYSICAL_FLOW)/settings/cts.tcl \
+	$(PHYSICAL_FLOW)/settings/route.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+define back_stage
+	@mkdir -p $(dir $(2))
+	@echo "$(notdir $(1)): running, log in $(2)"
+	$(BACK_ENV) $(PNR) $(1) 2>&1 | tee $(2) | { grep --line-buffered -E '^[a-z_]+: |Error|ERROR' || true; }
+endef
+
+$(CTS_DIR)/7_cts.odb: $(call content,$(PHYSICAL_FLOW)/cts.tcl $(TIMING_INPUTS) $(PLACE_DIR)/placed.odb)
+	$(call back_stage,$(PHYSICAL_FLOW)/cts.tcl,$(CTS_DIR)/logs/7_cts.log)
+
+$(ROUTE_DIR)/8_global_route.odb: $(call content,$(PHYSICAL_FLOW)/route.tcl $(TIMING_INPUTS) $(CTS_DIR)/7_cts.odb)
+	$(call back_stage,$(PHYSICAL_FLOW)/route.tcl,$(ROUTE_DIR)/logs/8_global_route.log)
+
+# The router takes eight threads.
+$(ROUTE_DIR)/9_route.odb: private ROUTE_STEP = detailed
+$(ROUTE_DIR)/9_route.odb: private PNR_THREADS = 8
+$(ROUTE_DIR)/9_route.odb: $(call content,$(PHYSICAL_FLOW)/route.tcl $(TIMING_INPUTS) $(ROUTE_DIR)/8_global_route.odb)
+	$(call back_stage,$(PHYSICAL_FLOW)/route.tcl,$(ROUTE_DIR)/logs/9_route.log)
+
+FINAL := $(FINAL_DIR)/$(DESIGN_TOP).odb $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).v \
+	$(FINAL_DIR)/$(DESIGN_TOP).spef
+
+$(FINAL) &: $(call content,$(PHYSICAL_FLOW)/finish.tcl $(LIBRARY_INPUTS) $(PHYSICAL_FLOW)/settings/finish.tcl \
+		$(ROUTE_DIR)/9_route.odb)
+	$(call back_stage,$(PHYSICAL_FLOW)/finish.tcl,$(FINAL_DIR)/logs/10_finish.log)
+
+FINISH_SETTINGS := $(PHYSICAL_FLOW)/settings/finish.tcl $(PHYSICAL_FLOW)/settings/library.tcl
+
+$(FINAL_DIR)/$(DESIGN_TOP).gds: $(call content,$(PHYSICAL_FLOW)/gds.py $(PHYSICAL_FLOW)/layout_data.py $(FINISH_SETTINGS) \
+		$(FINAL_DIR)/$(DESIGN_TOP).def)
+	$(PYTHON_EXE) $(PHYSICAL_FLOW)/gds.py --def $(FINAL_DIR)/$(DESIGN_TOP).def --platform $(ASAP7_DIR) \
+		--settings $(PHYSICAL_FLOW)/settings --top $(DESIGN_TOP) --out $@ 2>&1 | tee $(FINAL_DIR)/logs/gds.log
+
+$(FINAL_DIR)/$(DESIGN_TOP).png: $(call content,$(PHYSICAL_FLOW)/routed_picture.tcl $(FINISH_SETTINGS) \
+		$(FINAL_DIR)/$(DESIGN_TOP).def)
+	$(BACK_ENV) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) $(PHYSICAL_FLOW)/routed_picture.tcl \
+		> $(FINAL_DIR)/logs/picture.log 2>&1
+	@grep '^picture: ' $(FINAL_DIR)/logs/picture.log
+
+.PHONY: cts global-route route final check-clocks check-hold-tt check-hold-buffers check-vt check-utilization \
+	check-layout timing-check
+
+cts: $(CTS_DIR)/7_cts.odb
+	@cat $(CTS_DIR)/reports/tns.rpt
+
+global-route: $(ROUTE_DIR)/8_global_route.odb
+	@cat $(ROUTE_DIR)/reports/stages.rpt
+
+route: $(ROUTE_DIR)/9_route.odb
+	@cat $(ROUTE_DIR)/reports/stages.rpt
+
+final: $(FINAL) $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).png
+
+# own checks on the routed layout, each corner and mode in a session of its own
+CHECK_ENV = $(BACK_ENV) CLOCK_DB=$(FINAL_DIR)/$(DESIGN_TOP).odb CLOCK_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef
+
+check-clocks: $(FINAL)
+	@status=0; for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+		$(CHECK_ENV) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(PNR) scripts/clock_report.tcl 2>&1 \
+			| tee $(FINAL_DIR)/logs/clock_$${mode}_$${corner}.log | grep -E '^clock_report: |Error' || status=1; \
+	done; done; exit $$status
+
+check-hold-tt: $(FINAL)
+	@status=0; for mode in $(TIMING_MODES); do \
+		$(CHECK_ENV) CLOCK_MODE=$$mode $(PNR) scripts/hold_tt.tcl 2>&1 \
+			| tee $(FINAL_DIR)/logs/hold_tt_$$mode.log | grep -E '^hold_tt: |Error' || status=1; \
+	done; exit $$status
+
+check-hold-buffers: $(FINAL)
+	$(CHECK_ENV) $(PNR) scripts/hold_buffers.tcl 2>&1 | tee $(FINAL_DIR)/logs/hold_buffers.log \
+		| grep -E '^hold_buffers: |Error'
+
+check-vt: $(FINAL)
+	$(PYTHON) scripts/vt_share.py --def $(FINAL_DIR)/$(DESIGN_TOP).def
+
+check-utilization: $(FINAL)
+	$(PYTHON) scripts/utilization.py --def $(FINAL_DIR)/$(DESIGN_TOP).def --platform $(ASAP7_DIR) \
+		--settings $(PHYSICAL_FLOW)/settings
+
+check-layout: check-clocks check-hold-tt check-hold-buffers check-vt check-utilization
+
+# sign-off's timing groups on the final layout
+timing-check: $(FINAL) $(FINAL_DIR)/$(DESIGN_TOP).gds
+	signoff run signoff/$(DESIGN_TOP).toml --only slack,electrical,clocks --out $(SIGNOFF_DIR)/timing-check
+
 clean::
-	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(PHYSICAL_STAMPS)
+	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(PHYSICAL_STAMPS)

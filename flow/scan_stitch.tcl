@@ -83,7 +83,7 @@ proc buffer_tree {source loads master fanout prefix} {
     for {set start 0} {$start < [llength $sorted]} {incr start $fanout} {
       set group [lrange $sorted $start [expr {$start + $fanout - 1}]]
       set name "${prefix}_${level}_[llength $next]"
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set buffer [odb::dbInst_create $block $master $name]
       set x 0
       set y 0
@@ -246,7 +246,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       }
       set name "scan_lockup_${chain}_$chain_lockups"
       set latch [odb::dbInst_create $block $latch_master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
       [$latch findITerm Q] connect $net

@@ -30,7 +30,7 @@ check() {
 check model make model-test
 
 # Lock, design, bench and mutants
-check function signoff run signoff/coua_eqa.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+check function signoff run signoff/coua_eqa.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function
 
 # Synthesis and the flow through placement, with its gate
 check synthesis make synth
