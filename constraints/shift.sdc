@@ -36,9 +36,13 @@ set_output_delay {*}$scan_outside -max 4000 $scan_outputs
 set_output_delay {*}$scan_outside -min 0 $scan_outputs
 
 # The functional ports reach flops that scan_clk clocks during shift, so time them at the same 40%.
-set other_inputs [get_ports -filter "direction == input" {dsp_* cfg_*}]
-set_input_delay {*}$scan_outside -max 4000 $other_inputs
-set_input_delay {*}$scan_outside -min 0 $other_inputs
+# The DSP keeps its own 20 ps minimum output delay during shift, so its inputs keep that minimum here too.
+set dsp_inputs [get_ports {dsp_sample* dsp_decision* dsp_error*}]
+set_input_delay {*}$scan_outside -max 4000 $dsp_inputs
+set_input_delay {*}$scan_outside -min 20 $dsp_inputs
+set axi_inputs [get_ports -filter "direction == input" cfg_*]
+set_input_delay {*}$scan_outside -max 4000 $axi_inputs
+set_input_delay {*}$scan_outside -min 0 $axi_inputs
 set other_outputs [get_ports -filter "direction == output" {dsp_* afe_* cfg_*}]
 set_output_delay {*}$scan_outside -max 4000 $other_outputs
 set_output_delay {*}$scan_outside -min 0 $other_outputs

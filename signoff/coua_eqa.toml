@@ -24,7 +24,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[timing.port]]
 name = "dsp_*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.020, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
