@@ -108,7 +108,9 @@ set_false_path -hold -from [get_cells {u_coef_port.commit_ack$*}] -to [get_cells
 # scan paths
 
 # scan_in and scan_out serve shift mode only. In func they meet flop scan inputs that scan_en deselects, in any of
-# the three domains, so bound them like asynchronous pins and drop their hold checks.
+# the three domains, so bound them like asynchronous pins and drop their hold checks. The arrival on clk_core only
+# gives the bound a start, so that the chain heads' scan inputs are not left unconstrained.
+set_input_delay 0 -clock clk_core [get_ports scan_in*]
 set_max_delay 941.1 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 941.1 -ignore_clock_latency -to [get_ports scan_out*]
