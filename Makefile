@@ -69,6 +69,8 @@ ci:
 	bash scripts/ci_checks.sh
 
 # whole sign-off from a clean build: the command, then the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 .PHONY: signoff own-checks
 
 own-checks:
@@ -81,6 +83,6 @@ own-checks:
 signoff:
 	$(MAKE) synth final views
 	@status=0; \
-	signoff run signoff/coua_eqa.toml -j 8 --out $(BUILD)/signoff/coua_eqa || status=1; \
+	signoff run signoff/coua_eqa.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coua_eqa || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
