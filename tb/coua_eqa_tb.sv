@@ -692,7 +692,7 @@ module coua_eqa_tb;
     write_resp = result_write_resp;
   endtask
 
-  // Register access helpers
+  // Register access tasks
 
   task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
     logic [1:0] resp;
