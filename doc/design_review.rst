@@ -70,8 +70,8 @@ and the test or run that covers it. Bench runs are named by their plusargs
    * - R8
      - Five macros at a 35.6 um pitch need 176 um, more than a short 2:1 core offers.
      - medium
-     - Macro pitch derived from the frozen height, three columns below about
-       4,800 um2 of cells.
+     - Macro pitch derived from the core height, 34.56 um on the 191.70 um core of the
+       outline fixed at RTL freeze (three columns only below 168 um).
      - ``scripts/check_floorplan.py`` in CI
    * - R9
      - In ``shift`` one clock reaches all three trees from the south edge, adding 60

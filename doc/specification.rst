@@ -231,13 +231,24 @@ reset has ended, so no stale handshake reaches the pins.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle whose long west edge abuts the DSP. Utilization is the
-synthesized standard-cell area with scan flops, plus the macro area, over the core
-area. It starts at 54%, and the outline is computed from the measured area until
-the RTL is frozen. With 6,626 um2 of cells (scan flops included, run 002) and ten
-macros of 275.2 um2, the core needs (6,626 + 2,752) / 0.54 = 17,366 um2, which a 2:1
-core gives at 93.2 um by 186.3 um. The die adds a margin of 0.54 um east and west
-and twice that north and south, 94.23 um by 188.46 um.
+The outline is a 2:1 rectangle whose long west edge abuts the DSP. It was fixed at
+RTL freeze from the frozen netlist, and the floorplan settings now give it directly
+(``floorplan_die_size``), so synthesis, scan or setting changes leave the die, the
+macro slots and the pins where they are.
+
+Starting utilization is the synthesized standard-cell area with scan flops, plus the
+macro area, over the core area. At freeze the netlist held 7,151.7 um2 of cells with
+its 9,771 scan flops (run 008), and ten macros of 275.2 um2 add 2,751.9 um2. At 54%
+the core needs (7,151.7 + 2,751.9) / 0.54 = 18,340 um2. A 2:1 core on whole sites
+(0.054 um) and rows (0.27 um) steps in widths of 0.27 um, and the nearest step is
+95.85 um by 191.70 um (18,374.4 um2, 53.90%). The die adds a margin of 0.54 um east
+and west and twice that north and south, 96.93 um by 193.86 um (18,790.8 um2).
+
+The floorplan check recomputes the starting utilization from each netlist and holds it
+within one point of 54%. One point is about 180 um2 of cells, 2.6% of the logic, which
+is more than a change of synthesis or repair settings moves the netlist and less than
+a change of function would. A netlist outside that band needs a new outline, which is
+an architecture change.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +275,7 @@ and twice that north and south, 94.23 um by 188.46 um.
 The fakeregfile macro is 8.36 um by 33.6 um, with every signal pin on its west edge
 on M4 and M1 to M4 blocked. Each column stacks five macros at a pitch derived from
 the core height, between abutment (33.6 um) and 35.6 um, on the row and M4 track
-grid: at 186.3 um the pitch is 34.56 um. Planes 6 and 9, which the correlator reads
+grid: at 191.70 um the pitch is 34.56 um. Planes 6 and 9, which the correlator reads
 for every tap, sit in column B at mid-height. A 2:1 core shorter than 168 um, which
 would come below about 4,800 um2 of cells, gets three columns of four, three and
 three macros instead.
@@ -276,7 +287,7 @@ published with the hand-off views. ``clk_rx`` enters at the middle of the west e
 the AXI, scan, test and core reset pins on the south edge.
 
 About 1,000 nets cross each macro column on M6, the only horizontal layer above the
-macros' blockage, against about 2,800 M6 tracks over 186 um.
+macros' blockage, against about 3,000 M6 tracks (0.064 um pitch) over 191.7 um.
 
 Power grid
 ----------

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Outline and macro slots from netlist area
+# Outline and macro slots
 
 import argparse
 import json
@@ -111,20 +111,23 @@ def main():
         raise layout_data.InputError(f"expected 10 {settings['library_macro']} instances, found {macros}")
     print(f"floorplan: {plain:.1f} um2 of cells, {scan:.1f} um2 with {flops} scan flops, {macros} macros")
 
-    # size the core from the area at the target utilization
-    utilization = settings["floorplan_utilization"] / 100.0
+    # take the outline fixed at RTL freeze, and the core inside its margins
+    die_width, die_height = settings["floorplan_die_size"]
     aspect = settings["floorplan_aspect"]
-    needed = (scan + macros * macro_area) / utilization
-    quantum = core_quantum(aspect)
-    core_width = round(round(math.sqrt(needed / aspect) / quantum) * quantum, 4)
-    core_height = round(core_width * aspect, 4)
     margin_x = settings["floorplan_margin"]
     margin_y = margin_x * aspect
-    die = [0.0, 0.0, round(core_width + 2 * margin_x, 4), round(core_height + 2 * margin_y, 4)]
-    core = [margin_x, margin_y, round(margin_x + core_width, 4), round(margin_y + core_height, 4)]
+    die = [0.0, 0.0, die_width, die_height]
+    core = [margin_x, margin_y, round(die_width - margin_x, 4), round(die_height - margin_y, 4)]
+    core_width = round(core[2] - core[0], 4)
+    core_height = round(core[3] - core[1], 4)
+    quantum = core_quantum(aspect)
+    if abs(core_width / quantum - round(core_width / quantum)) > 1e-6 or abs(core_height - aspect * core_width) > 1e-6:
+        raise layout_data.InputError(f"core {core_width} x {core_height} um is not {aspect}:1 on whole sites and rows")
+
+    # report the starting utilization that this netlist gives
     achieved = (scan + macros * macro_area) / (core_width * core_height)
     print(f"floorplan: core {core_width:.3f} x {core_height:.3f} um, die {die[2]:.3f} x {die[3]:.3f} um, "
-          f"utilization {100 * achieved:.2f}%")
+          f"starting utilization {100 * achieved:.2f}% (target {settings['floorplan_utilization']}%)")
 
     # stack the planes in two columns, or three on a short core
     limits = (settings["floorplan_macro_pitch_min"], settings["floorplan_macro_pitch_max"])

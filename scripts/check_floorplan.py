@@ -116,6 +116,9 @@ def check_outline(report, design, settings):
     aspect = settings["floorplan_aspect"]
     report.result("outline", abs(height / width - aspect) <= 0.001 * aspect,
                   f"die {width:.3f} x {height:.3f} um, height over width {height / width:.4f} for {aspect}")
+    fixed = settings["floorplan_die_size"]
+    report.result("fixed outline", abs(width - fixed[0]) < 0.001 and abs(height - fixed[1]) < 0.001,
+                  f"die {width:.3f} x {height:.3f} um, set at {fixed[0]} x {fixed[1]} um")
     core = [min(row[1] for row in design.rows), min(row[2] for row in design.rows),
             max(row[3] for row in design.rows), max(row[2] for row in design.rows) + 0.27]
     margin = settings["floorplan_margin"]
@@ -139,8 +142,10 @@ def check_utilization(report, design, core, netlist, sizes, settings, macro_area
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     start = 100 * (area + macros * macro_area) / core_area
     target = settings["floorplan_utilization"]
-    report.result("starting utilization", abs(start - target) <= 1.0,
-                  f"{start:.2f}% from {area:.1f} um2 of cells with scan and {macros} macros, target {target}%")
+    tolerance = settings["floorplan_utilization_tolerance"]
+    report.result("starting utilization", abs(start - target) <= tolerance,
+                  f"{start:.2f}% from {area:.1f} um2 of cells with scan and {macros} macros, "
+                  f"target {target}% within {tolerance} point")
     placed = 0.0
     for component in design.components.values():
         width, height, _ = sizes[component["master"]]

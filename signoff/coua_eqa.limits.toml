@@ -98,6 +98,13 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 # snapshot correlation time, printed by the workload as FIGURE snapshot_cycles
+# 8,192 symbols at 64 a core cycle, plus 16 cycles of pipeline
 [[goal]]
 figure = "bench_snapshot_cycles"
-max = 272
+max = 144
+
+# outline fixed at RTL freeze: 2:1 die of 96.93 x 193.86 um at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 18790
+max = 18791

@@ -1,8 +1,12 @@
 # Floorplan settings
 
-# outline
-set floorplan_utilization 54
+# outline, fixed at RTL freeze
+# The die was sized once from the frozen netlist with scan flops at 54% starting utilization.
+# It no longer follows the netlist, so the macro slots and pins stay where they are.
+set floorplan_die_size {96.93 193.86}
 set floorplan_aspect 2
+set floorplan_utilization 54
+set floorplan_utilization_tolerance 1.0
 
 # east and west margin, twice that north and south to keep the die at the aspect
 set floorplan_margin 0.54
