@@ -29,8 +29,8 @@ check() {
 # Reference model
 check model make model-test
 
-# Lock, design, bench and mutants
-check function signoff run signoff/coua_eqa.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function
+# Lock, design, bench, mutants and coverage
+check function signoff run signoff/coua_eqa.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function
 
 # Synthesis and the flow through placement, with its gate
 check synthesis make synth
