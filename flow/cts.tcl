@@ -314,7 +314,9 @@ report_clock_latency -digits 1 > $reports/latency_before_repair.rpt
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
 set cells_before [llength [$block getInsts]]
+unset_dont_use $library_hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin
+set_dont_use $library_hold_cells
 puts "cts: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
 check_placement -verbose

@@ -106,7 +106,9 @@ if {$step eq "global"} {
   # repair setup at SS, then hold in both modes at every corner
   repair_design
   repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+  unset_dont_use $library_hold_cells
   repair_timing -hold -hold_margin $route_hold_margin
+  set_dont_use $library_hold_cells
 
   # put a buffer between every port and what it meets but a buffer or inverter
   # This comes after the repairs, which would take such buffers out again.
