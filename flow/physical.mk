@@ -27,7 +27,7 @@ $(PHYSICAL_STAMPS)/%.md5: % physical-always
 	@mkdir -p $(@D)
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
-.PHONY: physical-always floorplan place check-floorplan check-placement
+.PHONY: physical-always floorplan place check-floorplan check-floorplan-only check-placement
 physical-always:
 
 LIBRARY_INPUTS := $(PHYSICAL_FLOW)/library.tcl $(PHYSICAL_FLOW)/settings/library.tcl
@@ -101,6 +101,10 @@ check-placement: $(PLACED)
 		| { grep --line-buffered -E '^gate: |Error' || true; }
 
 check-floorplan: $(PLACED)
+	@$(MAKE) --no-print-directory check-floorplan-only
+
+# the check alone, on the placement as it stands
+check-floorplan-only:
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --netlist $(SYNTH_NETLIST) \
 		--top $(DESIGN_TOP) --platform $(ASAP7_DIR) --settings $(PHYSICAL_FLOW)/settings \
 		--chains $(PLACE_DIR)/scan_chains.txt
@@ -108,6 +112,7 @@ check-floorplan: $(PLACED)
 # clock tree, routing and finishing
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
+FINISH_DIR := $(BUILD)/finish
 FINAL_DIR := $(BUILD)/final
 SIGNOFF_DIR := $(BUILD)/signoff
 SHIFT_SDC ?= constraints/shift.sdc
@@ -120,7 +125,7 @@ TIMING_CORNERS := SS TT FF
 CTS_TOOL_ARGS ?=
 
 BACK_ENV = $(PHYSICAL_ENV) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) CTS_DIR=$(CTS_DIR) ROUTE_DIR=$(ROUTE_DIR) \
-	FINAL_DIR=$(FINAL_DIR) ROUTE_STEP=$(ROUTE_STEP) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
+	FINISH_DIR=$(FINISH_DIR) FINAL_DIR=$(FINAL_DIR) ROUTE_STEP=$(ROUTE_STEP) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 TIMING_INPUTS := $(PHYSICAL_FLOW)/corners.tcl $(LIBRARY_INPUTS) $(PHYSICAL_FLOW)/settings/cts.tcl \
 	$(PHYSICAL_FLOW)/settings/route.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
@@ -142,12 +147,22 @@ $(ROUTE_DIR)/9_route.odb: private PNR_THREADS = 8
 $(ROUTE_DIR)/9_route.odb: $(call content,$(PHYSICAL_FLOW)/route.tcl $(TIMING_INPUTS) $(ROUTE_DIR)/8_global_route.odb)
 	$(call back_stage,$(PHYSICAL_FLOW)/route.tcl,$(ROUTE_DIR)/logs/9_route.log)
 
+FINISHED := $(FINISH_DIR)/$(DESIGN_TOP).odb $(FINISH_DIR)/$(DESIGN_TOP).def $(FINISH_DIR)/$(DESIGN_TOP).v \
+	$(FINISH_DIR)/$(DESIGN_TOP).spef
+
+$(FINISHED) &: $(call content,$(PHYSICAL_FLOW)/finish.tcl $(LIBRARY_INPUTS) $(PHYSICAL_FLOW)/settings/finish.tcl \
+		$(ROUTE_DIR)/9_route.odb)
+	$(call back_stage,$(PHYSICAL_FLOW)/finish.tcl,$(FINISH_DIR)/logs/10_finish.log)
+
+# closure ECO on the routed layout, which writes the final database, DEF, netlist and SPEF
+# The router takes eight threads, should the repair change a cell.
 FINAL := $(FINAL_DIR)/$(DESIGN_TOP).odb $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).v \
 	$(FINAL_DIR)/$(DESIGN_TOP).spef
 
-$(FINAL) &: $(call content,$(PHYSICAL_FLOW)/finish.tcl $(LIBRARY_INPUTS) $(PHYSICAL_FLOW)/settings/finish.tcl \
-		$(ROUTE_DIR)/9_route.odb)
-	$(call back_stage,$(PHYSICAL_FLOW)/finish.tcl,$(FINAL_DIR)/logs/10_finish.log)
+$(FINAL) &: private PNR_THREADS = 8
+$(FINAL) &: $(call content,$(PHYSICAL_FLOW)/eco.tcl $(TIMING_INPUTS) $(PHYSICAL_FLOW)/settings/finish.tcl \
+		$(PHYSICAL_FLOW)/settings/eco.tcl $(FINISHED))
+	$(call back_stage,$(PHYSICAL_FLOW)/eco.tcl,$(FINAL_DIR)/logs/11_eco.log)
 
 FINISH_SETTINGS := $(PHYSICAL_FLOW)/settings/finish.tcl $(PHYSICAL_FLOW)/settings/library.tcl
 
@@ -162,7 +177,13 @@ $(FINAL_DIR)/$(DESIGN_TOP).png: $(call content,$(PHYSICAL_FLOW)/routed_picture.t
 		> $(FINAL_DIR)/logs/picture.log 2>&1
 	@grep '^picture: ' $(FINAL_DIR)/logs/picture.log
 
-.PHONY: cts global-route route final check-clocks check-hold-tt check-hold-buffers check-vt check-utilization \
+$(FINAL_DIR)/$(DESIGN_TOP)_layout.png: $(call content,$(PHYSICAL_FLOW)/layout_picture.tcl $(FINISH_SETTINGS) \
+		$(FINAL_DIR)/$(DESIGN_TOP).def)
+	$(BACK_ENV) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) $(PHYSICAL_FLOW)/layout_picture.tcl \
+		> $(FINAL_DIR)/logs/layout_picture.log 2>&1
+	@grep '^picture: ' $(FINAL_DIR)/logs/layout_picture.log
+
+.PHONY: cts global-route route finish eco final check-clocks check-hold-tt check-hold-buffers check-vt check-utilization \
 	check-layout timing-check
 
 cts: $(CTS_DIR)/7_cts.odb
@@ -174,7 +195,12 @@ global-route: $(ROUTE_DIR)/8_global_route.odb
 route: $(ROUTE_DIR)/9_route.odb
 	@cat $(ROUTE_DIR)/reports/stages.rpt
 
-final: $(FINAL) $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).png
+finish: $(FINISHED)
+
+eco: $(FINAL)
+	@cat $(FINAL_DIR)/reports/eco.rpt
+
+final: $(FINAL) $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).png $(FINAL_DIR)/$(DESIGN_TOP)_layout.png
 
 # own checks on the routed layout, each corner and mode in a session of its own
 CHECK_ENV = $(BACK_ENV) CLOCK_DB=$(FINAL_DIR)/$(DESIGN_TOP).odb CLOCK_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef
@@ -191,9 +217,12 @@ check-hold-tt: $(FINAL)
 			| tee $(FINAL_DIR)/logs/hold_tt_$$mode.log | grep -E '^hold_tt: |Error' || status=1; \
 	done; exit $$status
 
-check-hold-buffers: $(FINAL)
+$(FINAL_DIR)/reports/hold_buffers.rpt: $(call content,scripts/hold_buffers.tcl $(FINAL))
 	$(CHECK_ENV) $(PNR) scripts/hold_buffers.tcl 2>&1 | tee $(FINAL_DIR)/logs/hold_buffers.log \
 		| grep -E '^hold_buffers: |Error'
+
+check-hold-buffers: $(FINAL_DIR)/reports/hold_buffers.rpt
+	@tail -n 2 $<
 
 check-vt: $(FINAL)
 	$(PYTHON) scripts/vt_share.py --def $(FINAL_DIR)/$(DESIGN_TOP).def
@@ -209,4 +238,4 @@ timing-check: $(FINAL) $(FINAL_DIR)/$(DESIGN_TOP).gds
 	signoff run signoff/$(DESIGN_TOP).toml --only slack,electrical,clocks --out $(SIGNOFF_DIR)/timing-check
 
 clean::
-	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(PHYSICAL_STAMPS)
+	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINISH_DIR) $(FINAL_DIR) $(PHYSICAL_STAMPS)

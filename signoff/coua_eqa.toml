@@ -8,6 +8,11 @@ synth = "build/synth/lanes64/synth.v"
 def = "build/final/coua_eqa.def"
 gds = "build/final/coua_eqa.gds"
 
+# The closure ECO may only resize cells and add buffers on the routed layout.
+[frozen]
+start = "build/finish/coua_eqa.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -8,3 +8,6 @@ set finish_gds_allow_empty {fakeregfile_*}
 
 # picture width in pixels
 set finish_picture_width 280
+
+# layout picture without wiring, about 1,000 pixels high on the 2:1 die
+set finish_layout_picture_width 500
