@@ -1,0 +1,93 @@
+# Timing analyses of the routed layout
+
+ANALYSIS_DIR := $(BUILD)/analysis
+ANALYSIS_THREADS ?= 2
+ANALYSIS_FINAL := $(FINAL_DIR)/$(DESIGN_TOP).odb $(FINAL_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)/$(DESIGN_TOP).spef
+
+# The analyses read the routed layout as it stands and never rebuild it, so a missing file stops them.
+define analysis_inputs
+	@for file in $(1); do \
+		if [ ! -s $$file ]; then echo "$(2): FAIL, $$file is missing, run make $(3) first"; exit 1; fi; \
+	done
+endef
+
+.PHONY: hold-buffer-groups check-models
+
+# hold buffers by endpoint group, setting scene and clock pair
+HOLD_GROUPS_DIR := $(ANALYSIS_DIR)/hold_buffer_groups
+HOLD_GROUPS_SCENES := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
+HOLD_GROUPS_REPORT := $(FINAL_DIR)/reports/hold_buffer_groups
+
+# the constraints' derate, and the hold margin of the last repair
+HOLD_GROUPS_DERATE := 0.05
+HOLD_GROUPS_MARGIN = $(shell sed -n 's/^set route_hold_margin //p' $(PHYSICAL_FLOW)/settings/route.tcl)
+
+# one session a mode and corner, since several corners in one session mix the latency of a generated clock
+hold_groups_session = $(CHECK_ENV) CLOCK_MODE=$(1) CLOCK_CORNER=$(2) ANALYSIS_DIR=$(HOLD_GROUPS_DIR) \
+	$(PNR) scripts/hold_buffer_groups.tcl > $(HOLD_GROUPS_DIR)/logs/$(1)_$(2).log 2>&1 \
+	&& touch $(HOLD_GROUPS_DIR)/$(1)_$(2).done &
+
+hold-buffer-groups: private PNR_THREADS = $(ANALYSIS_THREADS)
+hold-buffer-groups:
+	$(call analysis_inputs,$(ANALYSIS_FINAL),hold_buffer_groups,final)
+	@rm -rf $(HOLD_GROUPS_DIR) $(HOLD_GROUPS_REPORT).rst $(HOLD_GROUPS_REPORT).csv
+	@mkdir -p $(HOLD_GROUPS_DIR)/logs $(FINAL_DIR)/reports
+	@echo "hold_buffer_groups: $(words $(HOLD_GROUPS_SCENES)) sessions, logs in $(HOLD_GROUPS_DIR)/logs"
+	@start=$$(date +%s); \
+	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(call hold_groups_session,$(mode),$(corner))) wait;) \
+	failed=0; \
+	for scene in $(HOLD_GROUPS_SCENES); do \
+		grep -h '^hold_buffer_groups: ' $(HOLD_GROUPS_DIR)/logs/$$scene.log; \
+		if [ ! -e $(HOLD_GROUPS_DIR)/$$scene.done ]; then \
+			grep -h -E 'Error|ERROR' $(HOLD_GROUPS_DIR)/logs/$$scene.log; \
+			echo "hold_buffer_groups: FAIL in $$scene"; failed=1; \
+		fi; \
+	done; \
+	[ $$failed -eq 0 ] && \
+	$(PYTHON) scripts/hold_buffer_groups.py --work $(HOLD_GROUPS_DIR) --modes $(TIMING_MODES) \
+		--corners $(TIMING_CORNERS) --derate $(HOLD_GROUPS_DERATE) --margin $(HOLD_GROUPS_MARGIN) \
+		--rst $(HOLD_GROUPS_REPORT).rst --csv $(HOLD_GROUPS_REPORT).csv && \
+	echo "hold_buffer_groups: done in $$(( $$(date +%s) - start )) s"
+
+# timing models against flat timing of the routed block
+MODELS_DIR := $(ANALYSIS_DIR)/models
+MODEL_VIEWS_DIR ?= $(BUILD)/views
+MODEL_CORNERS := SS FF
+MODEL_SDC ?= $(MODEL_VIEWS_DIR)/work/func_model.sdc
+
+# the constraints' output load (fF), and the derate that the top applies to the clock-to-output arcs
+MODEL_LOAD := 4
+MODEL_DERATE := 0.05
+
+# The writer prints 0.01 ps, but it keeps only the load points that linear interpolation needs and folds the
+# generated clock's insertion and the output net's resistance into each arc. Allow 1 ps or 1% of the arc.
+MODEL_TOLERANCE_PS := 1
+MODEL_TOLERANCE_PCT := 1
+
+model_session = $(CHECK_ENV) MODEL_CORNER=$(1) MODEL_LOAD=$(MODEL_LOAD) VIEWS_SDC=$(MODEL_SDC) \
+	MODEL_TABLE=$(MODELS_DIR)/flat_$(1).csv $(PNR) scripts/model_compare.tcl > $(MODELS_DIR)/logs/flat_$(1).log 2>&1 \
+	&& touch $(MODELS_DIR)/$(1).done &
+
+check-models: private PNR_THREADS = $(ANALYSIS_THREADS)
+check-models:
+	$(call analysis_inputs,$(ANALYSIS_FINAL),model_compare,final)
+	$(call analysis_inputs,$(MODEL_SDC) $(foreach corner,$(MODEL_CORNERS),$(MODEL_VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib),model_compare,views)
+	@rm -rf $(MODELS_DIR)
+	@mkdir -p $(MODELS_DIR)/logs
+	@echo "model_compare: $(words $(MODEL_CORNERS)) flat sessions, logs in $(MODELS_DIR)/logs"
+	@start=$$(date +%s); \
+	$(foreach corner,$(MODEL_CORNERS),$(call model_session,$(corner))) wait; \
+	failed=0; \
+	for corner in $(MODEL_CORNERS); do \
+		grep -h '^model_compare: ' $(MODELS_DIR)/logs/flat_$$corner.log; \
+		if [ ! -e $(MODELS_DIR)/$$corner.done ]; then \
+			grep -h -E 'Error|ERROR' $(MODELS_DIR)/logs/flat_$$corner.log; \
+			echo "model_compare: FAIL in the $$corner session"; failed=1; \
+		fi; \
+	done; \
+	[ $$failed -eq 0 ] && \
+	$(PYTHON) scripts/model_compare.py \
+		$(foreach corner,$(MODEL_CORNERS),--corner $(corner)=$(MODEL_VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib=$(MODELS_DIR)/flat_$(corner).csv) \
+		--load $(MODEL_LOAD) --derate $(MODEL_DERATE) --tolerance-ps $(MODEL_TOLERANCE_PS) \
+		--tolerance-pct $(MODEL_TOLERANCE_PCT) --report $(MODELS_DIR)/model_compare.rpt && \
+	echo "model_compare: done in $$(( $$(date +%s) - start )) s"

@@ -1,0 +1,102 @@
+# Port timing of the flat routed block
+
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+set corner $::env(MODEL_CORNER)
+set load $::env(MODEL_LOAD)
+set timing_corners [list $corner]
+source $flow_dir/corners.tcl
+
+# read the routed netlist and its parasitics at one corner, with the constraints the models were written from
+puts "model_compare: $corner flat timing of $::env(CLOCK_DB) with $::env(CLOCK_SPEF)"
+read_db $::env(CLOCK_DB)
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(CLOCK_SPEF)
+
+# Take the uncertainty out, because the model leaves it to the top, and time every port against its clock port
+# with no delay outside, so that a slack reads as the requirement at the pin.
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+set_input_transition 0 [all_inputs]
+set_load $load [all_outputs]
+
+# port groups and the clock port each is timed against
+# The AXI ports run on clk_cfg, which is made inside the block, so the model relates them to clk_core.
+set input_groups {
+  dsp {dsp_sample* dsp_decision* dsp_error*} clk_rx
+  axi {cfg_awvalid cfg_awaddr* cfg_wvalid cfg_wdata* cfg_wstrb* cfg_bready cfg_arvalid cfg_araddr* cfg_rready} clk_core
+  scan {scan_in*} clk_core
+}
+set output_groups {
+  dsp {dsp_coef*}
+  afe {afe_ctle_peak* cfg_phase}
+  axi {cfg_awready cfg_wready cfg_bvalid cfg_bresp* cfg_arready cfg_rvalid cfg_rdata* cfg_rresp* cfg_irq}
+}
+foreach {group patterns clock} $input_groups {
+  set_input_delay 0 -clock $clock -min [get_ports $patterns]
+  set_input_delay 0 -clock $clock -max [get_ports $patterns]
+}
+
+set table [open $::env(MODEL_TABLE) w]
+puts $table "group,port,clock,kind,transition,value_ps,latency_rise_ps,latency_fall_ps"
+
+# setup is the clock period less the setup slack, hold the negative hold slack
+set arcs 0
+foreach {group patterns clock} $input_groups {
+  set period [get_property [get_clocks $clock] period]
+  foreach port [get_ports $patterns] {
+    set name [get_full_name $port]
+    foreach transition {rise fall} {
+      foreach kind {setup hold} delay {max min} {
+        set paths [find_timing_paths -path_delay $delay -${transition}_from $port -group_path_count 1]
+        if {![llength $paths]} {
+          continue
+        }
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        set value [expr {$kind eq "setup" ? $period - $slack : -$slack}]
+
+        # The scan inputs have only a bound of one core period that ignores clock latency, so the model can only
+        # hold it against the capture clock. Give that register's late clock arrival by edge to compare with.
+        set latencies {{} {}}
+        if {$group eq "scan"} {
+          set clock_pin [get_property $path endpoint_clock_pin]
+          set capture [get_property $path endpoint_clock]
+          lassign [lmap edge [$capture waveform] {sta::time_sta_ui $edge}] rise fall
+          set latencies [list [format %.3f [expr {[get_property $clock_pin arrival_max_rise] - $rise}]] \
+            [format %.3f [expr {[get_property $clock_pin arrival_max_fall] - $fall}]]]
+        }
+        puts $table [join [list $group $name $clock $kind $transition [format %.3f $value] {*}$latencies] ,]
+        incr arcs
+      }
+    }
+  }
+}
+
+# clock port to output pin, latest and earliest
+# Every output is launched on the first rising edge of its clock at time 0, so its arrival is the delay from the
+# clock port; a generated clock's arrival counts from its master's port.
+foreach {group patterns} $output_groups {
+  foreach port [get_ports $patterns] {
+    set name [get_full_name $port]
+    foreach transition {rise fall} {
+      foreach kind {max min} {
+        set paths [find_timing_paths -path_delay $kind -${transition}_to $port -group_path_count 1]
+        if {![llength $paths]} {
+          continue
+        }
+        set path [lindex $paths 0]
+        set clock [get_property $path startpoint_clock]
+        set value [get_property $path arrival]
+        if {[sta::time_sta_ui [lindex [$clock waveform] 0]] != 0 || $value < 0 || $value >= [get_property $clock period]} {
+          error "model_compare: FAIL, $name is not launched on the first edge of [get_name $clock]"
+        }
+        puts $table [join [list $group $name [get_name $clock] $kind $transition [format %.3f $value] {} {}] ,]
+        incr arcs
+      }
+    }
+  }
+}
+close $table
+puts "model_compare: $corner wrote $arcs flat port figures to $::env(MODEL_TABLE)"
