@@ -148,13 +148,34 @@ dict for {group members} $groups {
   puts "scan: [format %5d [llength $members]] flops on $group"
 }
 
-# order each group along a space-filling curve and cut the sequence into equal chains
-set sequence {}
-dict for {group members} $groups {
-  foreach entry [lsort -integer -index 0 $members] {
-    lappend sequence [lindex $entry 1]
+# order each group by clock gate, then along a space-filling curve, and cut the sequence into equal chains
+# Neighbours behind one gate share its branch of the tree, so their shift hold checks get the
+# reconvergence credit of that branch and need fewer hold buffers.
+proc clock_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
   }
+  return [$net getName]
 }
+set sequence {}
+set gate_count 0
+dict for {group members} $groups {
+  set branches {}
+  foreach entry [lsort -integer -index 0 $members] {
+    dict lappend branches [clock_driver [lindex $entry 1]] $entry
+  }
+  set starts [lmap {driver entries} $branches {list [lindex $entries 0 0] $driver}]
+  foreach start [lsort -integer -index 0 $starts] {
+    foreach entry [dict get $branches [lindex $start 1]] {
+      lappend sequence [lindex $entry 1]
+    }
+  }
+  incr gate_count [dict size $branches]
+}
+puts "scan: flops ordered behind $gate_count clock drivers"
 set chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chain_count}]
