@@ -20,6 +20,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/synth.v
 ifneq ($(wildcard flow/physical.mk),)
 include flow/physical.mk
 include flow/views.mk
+include scripts/handoff_sdc.mk
 endif
 
 # The equivalence check takes the last netlist of the flow. The physical stages point it at the placed netlist with scan.
@@ -29,6 +30,9 @@ EQUIV_SCAN ?= 0
 include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
+ifneq ($(wildcard flow/physical.mk),)
+include scripts/analysis.mk
+endif
 
 .PHONY: synth equiv clean
 
@@ -74,7 +78,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff own-checks
 
 own-checks:
-	@status=0; for target in check-floorplan check-layout check-views scan-shift reset-sim; do \
+	@status=0; for target in check-floorplan check-layout check-views check-models check-handoff-sdc scan-shift reset-sim; do \
 		echo "own-checks: $$target"; \
 		$(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAIL"; status=1; }; \
 	done; \

@@ -170,3 +170,70 @@ You can hold a netlist or a placed DEF to these constraints with
 uncertainties, derates, drivers, loads and exceptions in both modes. A crossing
 that lost its bound shows up in synthesis as a path between ``clk_rx`` and a core
 clock with a required time near zero, in ``build/synth/lanesN/clocks.txt``.
+
+Hand-off constraints
+--------------------
+
+Chip integration times the block with constraints that stand alone, because its
+timer can't read ``/opt/signoff/sdc.tcl``, the sign-off file that the committed
+files source for ``at_mean_arrival``.
+``make handoff-sdc`` writes them from the committed files and the routed layout
+in ``build/final`` (database and SPEF), one file per mode:
+
+=====================================  ============================
+File                                   Made from
+=====================================  ============================
+``build/handoff/func.sdc``             ``constraints/func.sdc``
+``build/handoff/shift.sdc``            ``constraints/shift.sdc``
+=====================================  ============================
+
+Each file begins with a line that names the generator and its inputs. The
+``source`` of that file is left out, and every ``at_mean_arrival`` is replaced by
+the clock and the register clock pin that it picks, so each budget reads
+``-clock CLOCK -reference_pin [get_pins {PIN}]`` with the full pin name. Every
+other line is kept as committed, with its comment. The rule reads whatever
+``build/final`` holds and never starts the layout, so run ``make final`` first.
+
+The reference is the register nearest the mean arrival of the clock's rising edge,
+midway between early and late, at one corner. Sign-off times one corner per
+session, so that register can differ between SS, TT and FF. Where it does, each
+budget of that clock becomes a ``switch`` on the Tcl variable ``timing_corner``,
+with one line per corner. You must set ``timing_corner`` to ``SS``, ``TT`` or
+``FF`` before you read such a file, or it stops with an error. Note that no single
+register can stand in for the three, however close its arrival. The common path
+pessimism removed on a port path depends on where the reference branches off the
+tree, and a register within 0.5 ps of the right arrival moved the slack of the
+``clk_core`` outputs by 8 ps. An explicit latency would lose that credit
+altogether.
+
+The references are those that ``at_mean_arrival`` picks in the place-and-route tool, and
+the check below holds the files to that reading. Its version for OpenROAD
+also counts the falling-edge registers into the mean, so on the same layout it can
+pick other registers, and port paths then read a few picoseconds apart (up to
+2.9 ps at SS in ``func``). Note also that OpenSTA passes no rising edge through a
+clock gate whose ``SE`` is held at 1, so in ``shift`` a reference behind such a gate
+has no arrival there, and OpenSTA then leaves the port paths untimed without an
+error. Look at the reference registers before you time the hand-off files in
+OpenSTA.
+
+Checking the hand-off constraints
+---------------------------------
+
+``make check-handoff-sdc`` times the routed netlist and its SPEF once with the
+committed file and once with the hand-off file, in a fresh session for each mode
+and corner (SS, TT and FF, four sessions at a time). Each session collects the
+worst setup and hold slack of every path group, of every capture clock, of every
+pair of launch and capture clocks, and of the paths from the inputs and to the
+outputs of each clock. The check prints both sets side by side and fails on a
+difference over 1 ps, on a figure that only one set has, and on any warning or
+error while a file is read.
+
+To check a copy, for example one from which you deleted a budget, give its folder
+in ``HANDOFF_SDC_DIR`` and a scratch folder for the logs in ``HANDOFF_SDC_CHECK_DIR``::
+
+    make check-handoff-sdc HANDOFF_SDC_DIR=/tmp/dropped HANDOFF_SDC_CHECK_DIR=/tmp/dropped/check
+
+Without the minimum input delay of the DSP inputs, the hold figure of the inputs
+to ``clk_rx`` is missing at every corner and the check fails.
+``tests/faults/handoff_sdc_drop_budget.patch`` plants that fault in the
+generator.
