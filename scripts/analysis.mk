@@ -65,8 +65,8 @@ MODEL_TOLERANCE_PS := 1
 MODEL_TOLERANCE_PCT := 1
 
 model_session = $(CHECK_ENV) MODEL_CORNER=$(1) MODEL_LOAD=$(MODEL_LOAD) VIEWS_SDC=$(MODEL_SDC) \
-	MODEL_TABLE=$(MODELS_DIR)/flat_$(1).csv $(PNR) scripts/model_compare.tcl > $(MODELS_DIR)/logs/flat_$(1).log 2>&1 \
-	&& touch $(MODELS_DIR)/$(1).done &
+	MODEL_INPUT_LOADS=$(MODELS_DIR)/input_loads_$(1).csv MODEL_TABLE=$(MODELS_DIR)/flat_$(1).csv \
+	$(PNR) scripts/model_compare.tcl > $(MODELS_DIR)/logs/flat_$(1).log 2>&1 && touch $(MODELS_DIR)/$(1).done &
 
 check-models: private PNR_THREADS = $(ANALYSIS_THREADS)
 check-models:
@@ -74,6 +74,10 @@ check-models:
 	$(call analysis_inputs,$(MODEL_SDC) $(foreach corner,$(MODEL_CORNERS),$(MODEL_VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib),model_compare,views)
 	@rm -rf $(MODELS_DIR)
 	@mkdir -p $(MODELS_DIR)/logs
+	@for corner in $(MODEL_CORNERS); do \
+		$(PYTHON) scripts/model_compare.py --input-loads $(MODEL_VIEWS_DIR)/$(DESIGN_TOP)_$$corner.lib \
+			$(MODELS_DIR)/input_loads_$$corner.csv || exit 1; \
+	done
 	@echo "model_compare: $(words $(MODEL_CORNERS)) flat sessions, logs in $(MODELS_DIR)/logs"
 	@start=$$(date +%s); \
 	$(foreach corner,$(MODEL_CORNERS),$(call model_session,$(corner))) wait; \

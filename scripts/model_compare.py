@@ -122,14 +122,19 @@ def lookup(table, templates, point):
     return top + fx * (bottom - top)
 
 
-def model_arcs(path, load):
+def model_pins(path):
     library = parse_liberty(path)
     templates = {group.args[0]: group for group in library.find("lu_table_template")}
     cells = library.find("cell")
     if len(cells) != 1:
         fail(f"{path} holds {len(cells)} cells, not one")
-    arcs = {}
     pins = cells[0].find("pin") + [pin for bus in cells[0].find("bus") for pin in bus.find("pin")]
+    return templates, pins
+
+
+def model_arcs(path, load):
+    templates, pins = model_pins(path)
+    arcs = {}
     for pin in pins:
         name = pin.args[0]
         capacitance = float(pin.attributes.get("capacitance", 0))
@@ -155,15 +160,65 @@ def model_arcs(path, load):
     return arcs
 
 
+def input_loads(path):
+    """Load on each output at the top of its load axis, less the pin's own capacitance."""
+    templates, pins = model_pins(path)
+    loads = []
+    for pin in pins:
+        if pin.attributes.get("direction") != "output":
+            continue
+        tops = []
+        for timing in pin.find("timing"):
+            for table in timing.groups:
+                if not table.args or table.args[0] == "scalar":
+                    continue
+                template = templates.get(table.args[0])
+                if template is None:
+                    fail(f"table template {table.args[0]} of {pin.args[0]} is not defined")
+                for axis in (1, 2):
+                    if template.attributes.get(f"variable_{axis}") != "total_output_net_capacitance":
+                        continue
+                    index = table.attributes.get(f"index_{axis}") or template.attributes.get(f"index_{axis}")
+                    tops.append(numbers(index[0][0])[-1])
+        if not tops:
+            fail(f"{path} gives {pin.args[0]} no load axis")
+        capacitance = float(pin.attributes.get("capacitance", 0))
+        loads.append((pin.args[0], max(max(tops) - capacitance, 0.0)))
+    if not loads:
+        fail(f"{path} has no outputs")
+    return loads
+
+
+def write_input_loads(model_path, loads_path):
+    if not model_path.is_file():
+        fail(f"{model_path} is missing")
+    loads = input_loads(model_path)
+    with loads_path.open("w") as handle:
+        handle.write("port,load_ff\n")
+        for port, load in loads:
+            handle.write(f"{port},{load:.4f}\n")
+    print(f"model_compare: {len(loads)} output loads from {model_path}, "
+          f"{min(load for _, load in loads):.2f} to {max(load for _, load in loads):.2f} fF, in {loads_path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--corner", action="append", required=True, help="CORNER=MODEL.lib=FLAT.csv")
-    parser.add_argument("--load", type=float, required=True)
-    parser.add_argument("--derate", type=float, required=True)
-    parser.add_argument("--tolerance-ps", type=float, required=True)
-    parser.add_argument("--tolerance-pct", type=float, required=True)
-    parser.add_argument("--report", required=True, type=Path)
+    parser.add_argument("--input-loads", nargs=2, type=Path, metavar=("MODEL.lib", "LOADS.csv"),
+                        help="write the output loads at which the model times its inputs, and stop")
+    parser.add_argument("--corner", action="append", help="CORNER=MODEL.lib=FLAT.csv")
+    parser.add_argument("--load", type=float)
+    parser.add_argument("--derate", type=float)
+    parser.add_argument("--tolerance-ps", type=float)
+    parser.add_argument("--tolerance-pct", type=float)
+    parser.add_argument("--report", type=Path)
     args = parser.parse_args()
+    if args.input_loads:
+        write_input_loads(*args.input_loads)
+        return
+    missing = [name for name in ("corner", "load", "derate", "tolerance_ps", "tolerance_pct", "report")
+               if getattr(args, name) is None]
+    if missing:
+        parser.error("the comparison needs " + ", ".join("--" + name.replace("_", "-") for name in missing))
 
     rows = []
     problems = []

@@ -19,7 +19,6 @@ read_spef $::env(CLOCK_SPEF)
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 set_input_transition 0 [all_inputs]
-set_load $load [all_outputs]
 
 # port groups and the clock port each is timed against
 # The AXI ports run on clk_cfg, which is made inside the block, so the model relates them to clk_core.
@@ -37,6 +36,30 @@ foreach {group patterns clock} $input_groups {
   set_input_delay 0 -clock $clock -min [get_ports $patterns]
   set_input_delay 0 -clock $clock -max [get_ports $patterns]
 }
+
+# time the inputs with every output at the top of its load axis in the model
+# The model writer times the input checks at those loads, and a setup arc has no load axis to carry them. Where a
+# port net is read back inside the block (cfg_arready feeds the read address logic), its slow slew is merged onto
+# every path through that gate, and the AXI setup checks move by up to 3.5 ps at SS.
+set loads [open $::env(MODEL_INPUT_LOADS)]
+gets $loads
+set input_loads {}
+while {[gets $loads line] >= 0} {
+  lassign [split $line ,] name value
+  set port [get_ports -quiet $name]
+  if {[llength $port] != 1} {
+    error "model_compare: FAIL, $::env(MODEL_INPUT_LOADS) names $name, which is not one port"
+  }
+  set_load $value $port
+  dict set input_loads $name $value
+}
+close $loads
+foreach port [all_outputs] {
+  if {![dict exists $input_loads [get_full_name $port]]} {
+    error "model_compare: FAIL, $::env(MODEL_INPUT_LOADS) gives no load for [get_full_name $port]"
+  }
+}
+puts "model_compare: $corner timing the inputs with [dict size $input_loads] outputs at their largest model load"
 
 set table [open $::env(MODEL_TABLE) w]
 puts $table "group,port,clock,kind,transition,value_ps,latency_rise_ps,latency_fall_ps"
@@ -73,6 +96,9 @@ foreach {group patterns clock} $input_groups {
     }
   }
 }
+
+# time the outputs at the constraints' load
+set_load $load [all_outputs]
 
 # clock port to output pin, latest and earliest
 # Every output is launched on the first rising edge of its clock at time 0, so its arrival is the delay from the
