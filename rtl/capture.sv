@@ -166,9 +166,20 @@ module capture (
     end
 
     // Check that a DSP cycle is written two edges after the pins
+`ifndef SYNTHESIS
+    // Hold the check off until the domain has been through reset, because from an arbitrary start
+    // rst_n reads 1 on the first edges, before the port reset has reached it.
+    logic write_check_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            write_check_armed <= 1'b1;
+    end
+
     write_latency: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || !write_check_armed)
         !ram_write_enable || ram_write_data == $past(pin_planes)
     );
+`endif
 
 endmodule
