@@ -71,7 +71,8 @@ module tap_update (
             tap_index <= '0;
         end else if (updating) begin
             updating <= tap_index != 6'd35;
-            tap_index <= tap_index + 6'd1;
+            if (tap_index != 6'd35)
+                tap_index <= tap_index + 6'd1;
         end
     end
 
