@@ -30,6 +30,7 @@ EQUIV_SCAN ?= 0
 include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
+include tb/bench.mk
 ifneq ($(wildcard flow/physical.mk),)
 include scripts/analysis.mk
 endif
@@ -78,7 +79,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff own-checks
 
 own-checks:
-	@status=0; for target in check-floorplan check-layout check-views check-models check-handoff-sdc scan-shift reset-sim; do \
+	@status=0; for target in check-floorplan check-layout check-views check-models check-handoff-sdc scan-shift reset-sim bench-checks bench-ones; do \
 		echo "own-checks: $$target"; \
 		$(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAIL"; status=1; }; \
 	done; \

@@ -34,7 +34,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -66,14 +66,14 @@
       "+test=regs +seed=2",
       "+test=readback +seed=3",
       "+test=latency +seed=4",
-      "+test=lms +seed=5",
-      "+test=ctle +seed=6",
+      "+test=lms,ctle +seed=5",
       "+test=settings +seed=7",
-      "+test=rx_reset_capture +seed=8",
-      "+test=rx_reset_commit +seed=9",
-      "+test=core_reset_axi +seed=10",
+      "+test=rx_reset_capture,rx_reset_commit +seed=8",
+      "+test=core_reset_axi,core_reset_commit +seed=10",
       "+test=core_reset_done +seed=11",
-      "+test=core_reset_commit +seed=12"
+      "+test=core_reset_commit_drop +seed=13",
+      "+test=irq_same_edge +seed=14",
+      "+test=test_mode +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

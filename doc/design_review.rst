@@ -39,14 +39,14 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - high
      - AXI ready and valid outputs and ``cfg_irq`` are gated by an asynchronously
        cleared enable. The divider leaves reset four core cycles before the rest.
-     - bench run ``test=core_reset_axi``; four-state reset simulation (``make reset-sim``)
+     - bench test ``core_reset_axi`` (run ``test=core_reset_axi,core_reset_commit``); four-state reset simulation (``make reset-sim``)
    * - R4
      - A stale ``done`` from before a core reset ended the next capture at once.
      - high
      - Requests rise only after the synchronized acknowledge reads 0, acknowledge
        synchronizers reset to 1, and the rx side abandons a capture when ``arm``
        falls early.
-     - bench runs ``test=core_reset_done`` and ``test=core_reset_commit``
+     - bench runs ``test=core_reset_done``, ``test=core_reset_axi,core_reset_commit`` and ``test=core_reset_commit_drop``
    * - R5
      - ``cfg_phase`` budgeted on ``clk_cfg`` arrived after the next ``clk_core`` edge,
        so the integrator ran its master in anti-phase.
@@ -60,13 +60,13 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - medium
      - Settings are shadowed when ``arm`` rises. The trigger is a level through its
        own synchronizer. A trigger during rx reset returns SLVERR.
-     - bench runs ``test=settings`` and ``test=rx_reset_capture``; sign-off crossings
+     - bench runs ``test=settings`` and ``test=rx_reset_capture,rx_reset_commit``; sign-off crossings
    * - R7
      - Leak toward zero by a fixed step dithered c = +1 to -1, and a 10-bit
        intermediate at c = -510, step 4 wrapped to +510.
      - medium
      - 12-bit update, leak as sgn(c) max(|c| - leak, 0), clamp 0 to 511, then 10 bits.
-     - ``model/test_model.py``; bench run ``test=lms``
+     - ``model/test_model.py``; bench run ``test=lms,ctle``
    * - R8
      - Five macros at a 35.6 um pitch need 176 um, more than a short 2:1 core offers.
      - medium
@@ -101,7 +101,7 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - high
      - The AXI outputs are gated by a ``clk_cfg`` register that the reset clears
        asynchronously and that is set only after the slave's own reset has ended.
-     - bench run ``test=core_reset_axi`` (master holds ``cfg_awvalid`` through the
+     - bench run ``test=core_reset_axi,core_reset_commit`` (master holds ``cfg_awvalid`` through the
        reset); four-state reset simulation (``make reset-sim``)
    * - R13
      - An rx reset asserted just before a commit edge reached the 361 port registers
@@ -110,7 +110,7 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - high
      - Two plain ``clk_rx`` registers follow the reset synchronizer, so assertion is
        timed and reaches every port register on one edge.
-     - sign-off setup timing of the reset's assertion; bench run ``test=rx_reset_commit``
+     - sign-off setup timing of the reset's assertion; bench run ``test=rx_reset_capture,rx_reset_commit``
    * - R14
      - A ``cfg_phase`` register that copied the divider's enable was high one core
        cycle late, so a master using it directly as a clock-gate enable lost writes.

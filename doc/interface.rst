@@ -250,7 +250,12 @@ drives 4 fF.
      - chain outputs
 
 Lane i of a DSP cycle is symbol 64t + i, so lane 0 is the earliest symbol of the cycle.
-In functional use ``test_mode`` and ``scan_en`` are 0.
+In functional use ``test_mode`` and ``scan_en`` are 0. While ``test_mode`` is 1, ``clk_rx``
+and ``clk_core`` are ignored and ``scan_clk`` clocks every register, the ``clk_cfg`` ones on each
+of its rising edges because the divider's clock gate is then held open. With ``scan_en`` at 0 the
+registers load their functional values, but the core takes a register command (``COMMAND``,
+``COEF`` or ``CTLE_CTRL.peak``) only when it is accepted on a ``scan_clk`` edge after which
+``cfg_phase`` is low, and drops it otherwise, although the write is answered OKAY.
 
 DSP coefficient port
 ~~~~~~~~~~~~~~~~~~~~

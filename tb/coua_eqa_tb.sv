@@ -73,6 +73,8 @@ module coua_eqa_tb;
   int core_reset_axi_trials = 3;
   int core_reset_done_trials = 12;
   int core_reset_commit_trials = 10;
+  int commit_drop_trials = 16;
+  int irq_edge_trials = 14;
 
   // Run options
   string test_name = "workload";
@@ -96,6 +98,14 @@ module coua_eqa_tb;
   int rx_high_edges = 0;
   int rx_low_edges = 0;
   int core_high_edges = 0;
+
+  // Clock switches for the test_mode run
+  bit rx_clock_on = 1'b1;
+  bit core_clock_on = 1'b1;
+  bit scan_clock_on = 1'b0;
+  bit scan_clocking = 1'b0;
+  real scan_period = 10.0;
+  logic scan_sample = 1'b0;
 
   // DUT inputs
   logic rx_rst_n = 1'b1;
@@ -217,19 +227,23 @@ module coua_eqa_tb;
     #(offset);
     forever begin
       #(rx_period / 2.0 - 0.010);
-      rx_sample = 1'b1;
-      #0.010;
-      rx_sample = 1'b0;
-      rx_edges++;
-      rx_edge_time[rx_edges % RING] = $realtime;
-      if (rx_rst_n === 1'b1) begin
-        rx_high_edges++;
-        rx_low_edges = 0;
+      if (rx_clock_on) begin
+        rx_sample = 1'b1;
+        #0.010;
+        rx_sample = 1'b0;
+        rx_edges++;
+        rx_edge_time[rx_edges % RING] = $realtime;
+        if (rx_rst_n === 1'b1) begin
+          rx_high_edges++;
+          rx_low_edges = 0;
+        end else begin
+          rx_high_edges = 0;
+          rx_low_edges++;
+        end
+        clk_rx = 1'b1;
       end else begin
-        rx_high_edges = 0;
-        rx_low_edges++;
+        #0.010;
       end
-      clk_rx = 1'b1;
       #(rx_period / 2.0);
       clk_rx = 1'b0;
     end
@@ -239,20 +253,39 @@ module coua_eqa_tb;
     #(offset);
     forever begin
       #(core_period / 2.0 - 0.010);
-      cfg_next = (cfg_phase === 1'b1);
-      core_sample = 1'b1;
-      #0.010;
-      core_sample = 1'b0;
-      core_edges++;
-      core_edge_time[core_edges % RING] = $realtime;
-      if (cfg_next) cfg_edges++;
-      if (core_rst_n === 1'b1) core_high_edges++;
-      else core_high_edges = 0;
-      clk_core = 1'b1;
+      if (core_clock_on) begin
+        cfg_next = (cfg_phase === 1'b1);
+        core_sample = 1'b1;
+        #0.010;
+        core_sample = 1'b0;
+        core_edges++;
+        core_edge_time[core_edges % RING] = $realtime;
+        if (cfg_next) cfg_edges++;
+        if (core_rst_n === 1'b1) core_high_edges++;
+        else core_high_edges = 0;
+        clk_core = 1'b1;
+      end else begin
+        #0.010;
+      end
       #(core_period / 2.0);
       clk_core = 1'b0;
     end
   endtask
+
+  // Scan clock, whose every edge is a clk_cfg edge in test mode
+  initial begin
+    forever begin
+      wait (scan_clock_on);
+      #(scan_period / 2.0 - 0.010);
+      scan_sample = 1'b1;
+      #0.010;
+      scan_sample = 1'b0;
+      if (scan_clocking) cfg_edges++;
+      scan_clk = 1'b1;
+      #(scan_period / 2.0);
+      scan_clk = 1'b0;
+    end
+  end
 
   always @(negedge rx_rst_n) begin
     rx_high_edges = 0;
@@ -261,7 +294,8 @@ module coua_eqa_tb;
   always @(negedge core_rst_n) begin
     core_high_edges = 0;
     #0.005;
-    if ($realtime > 1.0 && cfg_any_active !== 1'b0) `FAIL("AXI ready, valid or cfg_irq not low at once on core_rst_n");
+    if ($realtime > 1.0 && test_mode !== 1'b1 && cfg_any_active !== 1'b0)
+      `FAIL("AXI ready, valid or cfg_irq not low at once on core_rst_n");
   end
 
   // Port protocol assertions
@@ -298,7 +332,13 @@ module coua_eqa_tb;
       (cfg_phase && cfg_rvalid && !cfg_rready) |=> (cfg_rvalid && $stable({cfg_rdata, cfg_rresp})))
     else `FAIL("cfg_rvalid, cfg_rdata or cfg_rresp changed before cfg_rready");
 
-  a_quiet_in_reset: assert property (@(posedge core_sample) !core_rst_n |-> !cfg_any_active)
+  // Skip the power-up reset. From a random start the synchronizer's async_rst_n can already be low, so it
+  // never falls and the AXI output enable keeps its start value until a clk_cfg edge, where a real flop
+  // would be cleared by the level.
+  bit powered_up = 1'b0;
+
+  a_quiet_in_reset: assert property (@(posedge core_sample) disable iff (!powered_up)
+      !core_rst_n |-> !cfg_any_active)
     else `FAIL("AXI ready, valid or cfg_irq high while core_rst_n is low");
 
   a_core_known: assert property (@(posedge core_sample) disable iff (core_high_edges < 12)
@@ -438,6 +478,10 @@ module coua_eqa_tb;
 
   task automatic cfg_wait();
     int guard = 0;
+    if (scan_clocking) begin
+      @(posedge scan_sample);
+      return;
+    end
     do begin
       @(posedge core_sample);
       guard++;
@@ -449,7 +493,8 @@ module coua_eqa_tb;
   endtask
 
   task automatic drive_point();
-    @(posedge clk_core);
+    if (scan_clocking) @(posedge scan_clk);
+    else @(posedge clk_core);
     #0.05;
   endtask
 
@@ -2067,6 +2112,456 @@ module coua_eqa_tb;
     `NOTE($sformatf("commits cut by core reset: %0d completed whole, %0d dropped", completed, dropped));
   endtask
 
+  // Write to a working bank that the bench tracks, a few taps at a time
+  int tracked_bank [TAPS];
+
+  task automatic change_taps(input int count);
+    int k;
+    for (int i = 0; i < count; i++) begin
+      k = pick(tap_count);
+      tracked_bank[k] = pick_range(-512, 511);
+      step_write(COEF + 16'(4 * k), 32'(tracked_bank[k]));
+    end
+    run_steps();
+  endtask
+
+  // Drive one write so that it is accepted on clk_cfg edge number target, or on the first ready edge after it
+  task automatic write_on_edge(input logic [15:0] addr, input logic [31:0] data, input longint target,
+                               output longint accept, output logic [1:0] resp);
+    int guard = 0;
+    cfg_wait();
+    while (cfg_edges + 2 < target) cfg_wait();
+    drive_point();
+    cfg_awvalid = 1'b1;
+    cfg_awaddr = addr;
+    cfg_wvalid = 1'b1;
+    cfg_wdata = data;
+    cfg_wstrb = 4'hF;
+    do begin
+      cfg_wait();
+      guard++;
+    end while (!(cfg_awready === 1'b1 && cfg_wready === 1'b1) && guard < 200);
+    `CHECK(guard < 200, $sformatf("write to 0x%04x not accepted", addr));
+    accept = cfg_edges + 1;
+    drive_point();
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    wait_write_response(accept, resp);
+  endtask
+
+  // core reset in the window in which the rx side may never see the commit request
+  task automatic test_core_reset_commit_drop();
+    logic [359:0] coef_before;
+    logic [359:0] expected;
+    int count_before;
+    realtime accept_time;
+    real offset;
+    int completed = 0;
+    int dropped = 0;
+
+    // At the timed clk_rx period the request stays high for at least two core cycles after the reset,
+    // which always spans a clk_rx edge, so only a synchronizer that loses that edge to metastability drops
+    // the commit. Stretch clk_rx to 3 ns so that the request can fall between two rx edges instead.
+    rx_period = 3.0;
+    wait_rx_edges(8);
+    drive_mode = DRIVE_RANDOM;
+    for (int k = 0; k < tap_count; k++) tracked_bank[k] = 0;
+
+    for (int trial = 0; trial < commit_drop_trials; trial++) begin
+      change_taps(6);
+      expected = bank_bus(tracked_bank);
+      if (expected === dsp_coef) begin
+        tracked_bank[0] = (tracked_bank[0] == 1) ? 2 : 1;
+        reg_write(COEF, 32'(tracked_bank[0]));
+        expected = bank_bus(tracked_bank);
+      end
+      coef_before = dsp_coef;
+      count_before = commit_total;
+
+      // Take COMMAND.commit, then pull core_rst_n within the core cycle that ends on the copy edge
+      cfg_wait();
+      drive_point();
+      cfg_awvalid = 1'b1;
+      cfg_awaddr = COMMAND;
+      cfg_wvalid = 1'b1;
+      cfg_wdata = 32'h2;
+      cfg_wstrb = 4'hF;
+      cfg_wait();
+      `CHECK(cfg_awready === 1'b1 && cfg_wready === 1'b1, "COMMAND write not taken on the first edge");
+      accept_time = $realtime + 0.010;
+      drive_point();
+      cfg_awvalid = 1'b0;
+      cfg_wvalid = 1'b0;
+      offset = 0.06 + 0.11 * real'(trial % 8) + real'(pick(8)) / 100.0;
+      #(accept_time + offset - $realtime);
+      core_rst_n = 1'b0;
+      wait_core_edges(5);
+      core_rst_n = 1'b1;
+      wait_axi_ready("core reset during a commit");
+      wait_rx_edges(16);
+
+      // The commit either arrives whole or leaves the port as it was
+      `CHECK(commit_total - count_before <= 1, "more than one strobe for one commit");
+      if (commit_total == count_before + 1) begin
+        `CHECK(last_commit_coef === expected, "commit cut by core reset does not carry the whole bank");
+        completed++;
+      end else begin
+        `CHECK(dsp_coef === coef_before, "dsp_coef changed without a strobe");
+        dropped++;
+      end
+      step_read(STATUS, 32'h0, "STATUS after core reset during a commit");
+      step_read(IRQ_STATUS, 32'h0, "IRQ_STATUS after core reset during a commit");
+      run_steps();
+      if (commit_total > count_before)
+        `NOTE($sformatf("trial %0d: core reset %0.2f ns after the COMMAND edge, commit completed", trial, offset));
+      else
+        `NOTE($sformatf("trial %0d: core reset %0.2f ns after the COMMAND edge, commit did not happen", trial,
+                       offset));
+
+      // The next commit must carry the bank written after the reset
+      for (int k = 0; k < tap_count; k++) tracked_bank[k] = 0;
+      change_taps(6);
+      expected = bank_bus(tracked_bank);
+      count_before = commit_total;
+      reg_write(IRQ_ENABLE, 32'h2);
+      reg_write(COMMAND, 32'h2);
+      wait_irq(400, "commit after core reset");
+      clear_irq();
+      `CHECK(commit_total == count_before + 1, $sformatf("%0d strobes for the commit after core reset",
+                                                       commit_total - count_before));
+      `CHECK(last_commit_coef === expected, "commit after core reset does not carry the new bank");
+    end
+
+    `NOTE($sformatf("outcomes of %0d commits cut by core reset: %0d completed whole, %0d did not happen",
+                   commit_drop_trials, completed, dropped));
+    `CHECK(dropped > 0, "no trial reached the outcome in which the commit does not happen");
+    `CHECK(completed > 0, "no trial reached the outcome in which the commit completes");
+  endtask
+
+  // Record the clk_cfg edge on which cfg_irq rises
+  bit irq_watch = 1'b0;
+  longint irq_rise_edge = -1;
+
+  always @(posedge core_sample) begin
+    if (irq_watch && cfg_next && irq_rise_edge < 0 && cfg_irq === 1'b1) irq_rise_edge = cfg_edges;
+  end
+
+  // commit_done set by a commit and cleared by software on the same clk_cfg edge
+  task automatic test_irq_same_edge();
+    int nudges [] = '{0, 0, -1, 0, 1, 0, -2, 0, 0, 2, 0, -1, 0, 1};
+    int latency = 7;
+    int target;
+    int earlier = 0;
+    int same = 0;
+    int later = 0;
+    longint command_edge;
+    longint clear_edge;
+    logic [31:0] data;
+    logic [1:0] resp;
+
+    for (int k = 0; k < tap_count; k++) tracked_bank[k] = 0;
+    reg_write(IRQ_ENABLE, 32'h2);
+    for (int trial = 0; trial < irq_edge_trials; trial++) begin
+      change_taps(2);
+      clear_irq();
+      wait_core_edges(pick(4));
+      `CHECK(cfg_irq === 1'b0, "cfg_irq high before the commit");
+      irq_rise_edge = -1;
+      irq_watch = 1'b1;
+
+      // Aim the write-one-to-clear at the edge on which the last commit set its bit
+      write_on_edge(COMMAND, 32'h2, 0, command_edge, resp);
+      `CHECK(resp == OKAY, "COMMAND.commit refused");
+      target = latency + nudges[trial % $size(nudges)];
+      if (target < 3) target = 3;
+      write_on_edge(IRQ_STATUS, 32'h2, command_edge + target, clear_edge, resp);
+      `CHECK(resp == OKAY, "IRQ_STATUS write refused");
+      wait_status(STATUS_BUSY, 32'h0, 50, "commit");
+      wait_core_edges(8);
+      irq_watch = 1'b0;
+      reg_read(IRQ_STATUS, data);
+
+      if (irq_rise_edge < 0) begin
+        `FAIL($sformatf("trial %0d: commit_done never set, IRQ_STATUS cleared on clk_cfg edge %0d after the command",
+                       trial, clear_edge - command_edge));
+        continue;
+      end
+      latency = int'(irq_rise_edge - command_edge);
+      if (clear_edge < irq_rise_edge) begin
+        earlier++;
+        `CHECK(data[1] === 1'b1 && cfg_irq === 1'b1, "commit_done lost after a clear on an earlier edge");
+      end else if (clear_edge == irq_rise_edge) begin
+        same++;
+        `CHECK(data[1] === 1'b1, "commit_done set and cleared on the same edge did not stay set");
+        `CHECK(cfg_irq === 1'b1, "cfg_irq low after commit_done was set and cleared on the same edge");
+      end else begin
+        later++;
+        `CHECK(data[1] === 1'b0 && cfg_irq === 1'b0, "commit_done not cleared by a write after it was set");
+      end
+      `NOTE($sformatf("trial %0d: commit_done set on clk_cfg edge %0d after the command, cleared on %0d, reads %0d",
+                     trial, latency, clear_edge - command_edge, data[1]));
+    end
+
+    `NOTE($sformatf("clears before the set %0d, on the same edge %0d, after it %0d", earlier, same, later));
+    `CHECK(same > 0, "no trial cleared commit_done on the edge that set it");
+    `CHECK(earlier > 0 && later > 0, "the clears did not straddle the set edge");
+    clear_irq();
+  endtask
+
+  // ITERATIONS counts modulo 2^16
+  task automatic test_iterations_wrap();
+    logic [31:0] count;
+    logic [31:0] previous;
+    logic [31:0] data;
+    longint start_edge;
+    int report_at = 4096;
+    bit wrapped = 1'b0;
+
+    drive_mode = DRIVE_ZERO;
+    reg_write(CAPTURE, 32'h0);
+    reg_write(IRQ_ENABLE, 32'h0);
+    reg_write(CTRL, 32'h1);
+
+    // Run freely to just short of the wrap, polling faster near it
+    previous = 0;
+    forever begin
+      wait_core_edges((previous > 65000) ? 1000 : 20000);
+      reg_read(ITERATIONS, count);
+      `CHECK(count >= previous && count < 32'h10000,
+            $sformatf("ITERATIONS went from %0d to %0d before the wrap", previous, count));
+      if (count < previous) return;
+      previous = count;
+      if (count >= report_at) begin
+        `NOTE($sformatf("ITERATIONS %0d", count));
+        report_at += 4096;
+      end
+      if (count >= 65536 - 20) break;
+    end
+    reg_write(CTRL, 32'h0);
+    wait_idle("stop before the wrap");
+    reg_read(ITERATIONS, previous);
+    `NOTE($sformatf("stopped at ITERATIONS %0d", previous));
+
+    // Step single iterations through the wrap
+    clear_irq();
+    for (int i = 0; i < 40 && !(wrapped && previous == 32'h1); i++) begin
+      start_iteration(start_edge);
+      wait_idle("iteration at the wrap");
+      reg_read(ITERATIONS, count);
+      `CHECK(count == ((previous + 32'h1) & 32'hFFFF), $sformatf("ITERATIONS went from %0d to %0d", previous, count));
+      reg_read(IRQ_STATUS, data);
+      `CHECK(data == 32'h1, $sformatf("IRQ_STATUS 0x%08x after the iteration to ITERATIONS %0d", data, count));
+      clear_irq();
+      if (count == 32'h0) begin
+        wrapped = 1'b1;
+        `NOTE($sformatf("ITERATIONS wrapped from %0d to 0", previous));
+      end
+      previous = count;
+    end
+    `CHECK(wrapped && previous == 32'h1, $sformatf("ITERATIONS ended at %0d without passing 65535 to 0", previous));
+  endtask
+
+  // Stop the functional clocks low and hand every register to scan_clk
+  task automatic enter_test_mode();
+    rx_clock_on = 1'b0;
+    core_clock_on = 1'b0;
+    wait (clk_rx === 1'b0 && clk_core === 1'b0);
+    #1.0;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    #1.0;
+    scan_clocking = 1'b1;
+    scan_clock_on = 1'b1;
+  endtask
+
+  // Write so that the edge after the accepting one leaves cfg_phase at the given level
+  task automatic write_at_phase(input logic [15:0] addr, input logic [31:0] data, input bit phase_after,
+                                output logic [1:0] resp);
+    longint accept;
+    cfg_wait();
+    do begin
+      drive_point();
+      if (cfg_phase === !phase_after) break;
+      cfg_wait();
+    end while (1'b1);
+    cfg_awvalid = 1'b1;
+    cfg_awaddr = addr;
+    cfg_wvalid = 1'b1;
+    cfg_wdata = data;
+    cfg_wstrb = 4'hF;
+    cfg_wait();
+    `CHECK(cfg_awready === 1'b1 && cfg_wready === 1'b1, $sformatf("write to 0x%04x not taken on its edge", addr));
+    accept = cfg_edges + 1;
+    drive_point();
+    `CHECK(cfg_phase === phase_after, "cfg_phase after the accepting scan_clk edge");
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    wait_write_response(accept, resp);
+  endtask
+
+  // Count dsp_coef_commit strobes on scan_clk edges
+  int scan_strobes = 0;
+
+  always @(posedge scan_sample) begin
+    if (dsp_coef_commit === 1'b1) scan_strobes++;
+  end
+
+  // test_mode at 1 with scan_en at 0
+  task automatic test_test_mode();
+    int bank [TAPS];
+    logic [359:0] coef_func;
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic previous_phase;
+    int toggles;
+    int strobes;
+    int value;
+    int peak;
+    bit quiet;
+
+    // Commit a known bank in func mode
+    for (int k = 0; k < tap_count; k++) bank[k] = pick_range(-512, 511);
+    write_bank(bank);
+    reg_write(IRQ_ENABLE, 32'h2);
+    reg_write(COMMAND, 32'h2);
+    wait_irq(300, "commit before test mode");
+    clear_irq();
+    reg_write(DEADZONE, 32'h0000_1234);
+    reg_write(CTRL, 32'h2);
+    coef_func = dsp_coef;
+    `CHECK(coef_func === bank_bus(bank), "dsp_coef before test mode");
+
+    enter_test_mode();
+    `NOTE("test_mode 1, scan_en 0, clk_rx and clk_core stopped, scan_clk running");
+
+    // Run the divider and the register file on every scan_clk edge
+    toggles = 0;
+    @(posedge scan_sample);
+    previous_phase = cfg_phase;
+    repeat (8) begin
+      @(posedge scan_sample);
+      if (cfg_phase !== previous_phase) toggles++;
+      previous_phase = cfg_phase;
+    end
+    `CHECK(toggles == 8, $sformatf("cfg_phase toggled on %0d of 8 scan_clk edges", toggles));
+    step_read(ID, ID_VALUE, "ID in test mode");
+    step_read(DEADZONE, 32'h0000_1234, "DEADZONE in test mode");
+    step_read(CTRL, 32'h2, "CTRL in test mode");
+    step_read(STATUS, 32'h0, "STATUS in test mode");
+    step_write(DEADZONE, 32'h0000_0567);
+    step_read(DEADZONE, 32'h0000_0567, "DEADZONE written in test mode");
+    run_steps();
+    `NOTE("register file served on every scan_clk edge");
+
+    // Pulse both resets, which must not act
+    rx_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    quiet = 1'b1;
+    repeat (10) begin
+      @(posedge scan_sample);
+      if (cfg_awready !== 1'b1 || cfg_arready !== 1'b1 || dsp_coef !== coef_func) quiet = 1'b0;
+    end
+    rx_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    `CHECK(quiet, "a reset acted while test_mode was 1");
+    step_read(DEADZONE, 32'h0000_0567, "DEADZONE after resets in test mode");
+    step_read(CTRL, 32'h2, "CTRL after resets in test mode");
+    step_read(COEF + 16'd20, 32'(bank[5]), "COEF[5] after resets in test mode");
+    run_steps();
+    `CHECK(dsp_coef === coef_func, "dsp_coef changed by rx_rst_n in test mode");
+    `NOTE("core_rst_n and rx_rst_n ignored");
+
+    // Take COEF and CTLE_CTRL.peak writes only when cfg_phase is low after their edge
+    value = (bank[0] == 100) ? 101 : 100;
+    write_at_phase(COEF, 32'(value), 1'b1, resp);
+    `CHECK(resp == OKAY, "COEF write in test mode not OKAY");
+    expect_read(COEF, 32'(bank[0]), "COEF[0] after a write accepted with cfg_phase high after its edge");
+    write_at_phase(COEF, 32'(value), 1'b0, resp);
+    expect_read(COEF, 32'(value), "COEF[0] after a write accepted with cfg_phase low after its edge");
+    bank[0] = value;
+    peak = int'(afe_ctle_peak);
+    value = (peak == 9) ? 10 : 9;
+    write_at_phase(CTLE_CTRL, 32'(value) << 8, 1'b1, resp);
+    `CHECK(afe_ctle_peak == 5'(peak),
+          "afe_ctle_peak moved by a peak write accepted with cfg_phase high after its edge");
+    write_at_phase(CTLE_CTRL, 32'(value) << 8, 1'b0, resp);
+    `CHECK(afe_ctle_peak == 5'(value),
+          "afe_ctle_peak missed a peak write accepted with cfg_phase low after its edge");
+
+    // Drop or take COMMAND.commit the same way, and strobe the port on scan_clk
+    strobes = scan_strobes;
+    write_at_phase(COMMAND, 32'h2, 1'b1, resp);
+    `CHECK(resp == OKAY, "COMMAND.commit in test mode not OKAY");
+    repeat (40) @(posedge scan_sample);
+    strobes = scan_strobes - strobes;
+    `CHECK(strobes == 0, $sformatf("%0d strobes for a command accepted with cfg_phase high after its edge", strobes));
+    expect_read(STATUS, 32'h0, "STATUS after a dropped command");
+    expect_read(IRQ_STATUS, 32'h0, "IRQ_STATUS after a dropped command");
+    strobes = scan_strobes;
+    write_at_phase(COMMAND, 32'h2, 1'b0, resp);
+    repeat (40) @(posedge scan_sample);
+    strobes = scan_strobes - strobes;
+    `CHECK(strobes == 1, $sformatf("%0d strobes for a commit in test mode", strobes));
+    `CHECK(dsp_coef === bank_bus(bank), "dsp_coef after a commit on scan_clk");
+    expect_read(STATUS, 32'h0, "STATUS after a commit on scan_clk");
+    expect_read(IRQ_STATUS, 32'h2, "IRQ_STATUS after a commit on scan_clk");
+    `NOTE("commands taken on edges that leave cfg_phase low, commit strobed on scan_clk");
+    coef_func = dsp_coef;
+
+    // Hold a read while only clk_rx and clk_core run
+    scan_clock_on = 1'b0;
+    wait (scan_clk === 1'b0);
+    #1.0;
+    previous_phase = cfg_phase;
+    cfg_araddr = ID;
+    cfg_arvalid = 1'b1;
+    cfg_rready = 1'b1;
+    quiet = 1'b1;
+    repeat (40) begin
+      #0.47 clk_core = 1'b1;
+      #0.3 clk_rx = 1'b1;
+      #0.17 clk_core = 1'b0;
+      #0.3 clk_rx = 1'b0;
+      if (cfg_phase !== previous_phase || cfg_rvalid !== 1'b0 || dsp_coef_commit !== 1'b0 || dsp_coef !== coef_func)
+        quiet = 1'b0;
+    end
+    `CHECK(quiet, "clk_core or clk_rx clocked a register while test_mode was 1");
+    scan_clock_on = 1'b1;
+    do @(posedge scan_sample); while (cfg_arready !== 1'b1);
+    @(posedge scan_clk);
+    #0.05;
+    cfg_arvalid = 1'b0;
+    do @(posedge scan_sample); while (cfg_rvalid !== 1'b1);
+    `CHECK(cfg_rdata == ID_VALUE && cfg_rresp == OKAY,
+          $sformatf("ID read 0x%08x after the functional clocks ran", cfg_rdata));
+    @(posedge scan_clk);
+    #0.05;
+    cfg_rready = 1'b0;
+    `NOTE("clk_core and clk_rx edges ignored");
+
+    // Back to func through both resets
+    scan_clock_on = 1'b0;
+    wait (scan_clk === 1'b0);
+    rx_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    #1.0;
+    scan_clocking = 1'b0;
+    test_mode = 1'b0;
+    #1.0;
+    rx_clock_on = 1'b1;
+    core_clock_on = 1'b1;
+    bring_up();
+    for (int k = 0; k < tap_count; k++) bank[k] = pick_range(-512, 511);
+    write_bank(bank);
+    reg_write(IRQ_ENABLE, 32'h2);
+    reg_write(COMMAND, 32'h2);
+    wait_irq(300, "commit after test mode");
+    clear_irq();
+    `CHECK(last_commit_coef === bank_bus(bank), "commit after test mode does not carry the working bank");
+    expect_read(DEADZONE, 32'h0, "DEADZONE reset after test mode");
+    `NOTE("func mode restored after test mode and both resets");
+  endtask
+
   // Follow STATUS.state through the iteration sequence
   bit polling = 1'b0;
   bit poll_running = 1'b0;
@@ -2223,9 +2718,22 @@ module coua_eqa_tb;
 
   string test_names [] = '{"workload", "regs", "readback", "latency", "lms", "ctle", "settings",
                            "rx_reset_capture", "rx_reset_commit", "core_reset_axi", "core_reset_done",
-                           "core_reset_commit"};
+                           "core_reset_commit", "core_reset_commit_drop", "irq_same_edge", "test_mode",
+                           "iterations_wrap"};
   int active_test = -1;
   bit test_finished = 1'b0;
+
+  // Take a run's tests from a comma-separated list, so that short tests can share one of the twelve runs
+  function automatic void split_tests(input string list, output string names [$]);
+    int first = 0;
+    names.delete();
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > first) names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
 
   // Give each run its own process, which keeps the simulator build small
   initial begin
@@ -2301,9 +2809,35 @@ module coua_eqa_tb;
   end
 
   initial begin
+    wait (active_test == 13);
+    test_core_reset_commit_drop();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (active_test == 14);
+    test_irq_same_edge();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (active_test == 15);
+    test_test_mode();
+    test_finished = 1'b1;
+  end
+
+  initial begin
+    wait (active_test == 16);
+    test_iterations_wrap();
+    test_finished = 1'b1;
+  end
+
+  initial begin
     real rx_offset;
     real core_offset;
     int watchdog_us;
+    string run_tests [$];
+    int index;
 
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
@@ -2323,7 +2857,8 @@ module coua_eqa_tb;
     `NOTE($sformatf("seed %0d, clk_core %0.4f ns, clk_rx %0.4f ns, phases %0.3f and %0.3f ns", seed, core_period,
                    rx_period, core_offset, rx_offset));
 
-    watchdog_us = 60;
+    // The wrap takes 65,536 iterations of about 0.35 us each
+    watchdog_us = (test_name == "iterations_wrap") ? 30000 : 60;
     fork
       run_rx_clock(rx_offset);
       run_core_clock(core_offset);
@@ -2342,11 +2877,26 @@ module coua_eqa_tb;
     check_scoreboard();
     bring_up();
     `NOTE("out of reset");
+    powered_up = 1'b1;
 
-    active_test = 0;
-    foreach (test_names[i]) if (test_names[i] == test_name) active_test = i + 1;
-    if (active_test == 0) `FAIL({"unknown test ", test_name});
-    else wait (test_finished);
+    // Run each listed test from its own bring-up
+    split_tests(test_name, run_tests);
+    foreach (run_tests[i]) begin
+      index = 0;
+      foreach (test_names[j]) if (test_names[j] == run_tests[i]) index = j + 1;
+      if (index == 0) begin
+        `FAIL({"unknown test ", run_tests[i]});
+        break;
+      end
+      if (i > 0) begin
+        drive_mode = DRIVE_ZERO;
+        bring_up();
+        `NOTE($sformatf("out of reset for %s", run_tests[i]));
+      end
+      test_finished = 1'b0;
+      active_test = index;
+      wait (test_finished);
+    end
 
     wait_core_edges(20);
     if (failures == 0) begin
