@@ -142,9 +142,9 @@ $(ROUTE_DIR)/8_global_route.odb: $(call content,$(PHYSICAL_FLOW)/route.tcl $(TIM
 	$(call back_stage,$(PHYSICAL_FLOW)/route.tcl,$(ROUTE_DIR)/logs/8_global_route.log)
 
 # The router takes eight threads.
-$(ROUTE_DIR)/9_route.odb: private ROUTE_STEP = detailed
-$(ROUTE_DIR)/9_route.odb: private PNR_THREADS = 8
-$(ROUTE_DIR)/9_route.odb: $(call content,$(PHYSICAL_FLOW)/route.tcl $(TIMING_INPUTS) $(ROUTE_DIR)/8_global_route.odb)
+$(ROUTE_DIR)/9_route.odb $(ROUTE_DIR)/9_route.def: private ROUTE_STEP = detailed
+$(ROUTE_DIR)/9_route.odb $(ROUTE_DIR)/9_route.def: private PNR_THREADS = 8
+$(ROUTE_DIR)/9_route.odb $(ROUTE_DIR)/9_route.def &: $(call content,$(PHYSICAL_FLOW)/route.tcl $(TIMING_INPUTS) $(ROUTE_DIR)/8_global_route.odb)
 	$(call back_stage,$(PHYSICAL_FLOW)/route.tcl,$(ROUTE_DIR)/logs/9_route.log)
 
 FINISHED := $(FINISH_DIR)/$(DESIGN_TOP).odb $(FINISH_DIR)/$(DESIGN_TOP).def $(FINISH_DIR)/$(DESIGN_TOP).v \

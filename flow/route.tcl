@@ -171,6 +171,9 @@ if {$step eq "global"} {
   global_connect
   write_db $route_dir/9_route.odb
 
+  # keep the routed layout before fill and ECO as DEF, which sign-off's frozen check starts from
+  write_def $route_dir/9_route.def
+
   # time the routed wires, unless faults of the layout stop the extraction
   if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
     puts "route: no extraction, $message"
