@@ -1,6 +1,9 @@
 # Simulator command lines
 
 SIM := poppy
+
+# compiled two-state builds, which take Verilator's options and run-time plusargs
+SIM_COMPILE := $(SIM) verilate
 SIM_SEED ?= 1
 RESET_SIM_DIR := $(BUILD)/reset_sim
 RESET_RTL_LIST ?= rtl/files.f
