@@ -10,4 +10,5 @@ SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/coua_eqa.v) $(BUILD)/place
 .PHONY: scan-shift
 
 scan-shift:
-	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_SHIFT_DIR)
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_SHIFT_DIR) \
+		--compiler '$(SIM_COMPILE)'

@@ -177,6 +177,7 @@ def main():
     parser.add_argument("--sram-model", default=str(ROOT / "sim" / "fakeregfile_128x64.sv"))
     parser.add_argument("--bench", default=str(ROOT / "tests" / "scan" / "scan_shift_tb.sv"))
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--compiler", default="verilator", help="command that builds the netlist with Verilator's options")
     arguments = parser.parse_args()
 
     netlist = Path(arguments.netlist)
@@ -185,8 +186,9 @@ def main():
     for path in (netlist, chain_file, Path(arguments.sram_model), Path(arguments.bench)):
         if not path.is_file():
             fail(f"{path} is missing")
-    if not shutil.which("verilator") or not shutil.which("yosys"):
-        fail("verilator or yosys is not on PATH")
+    compiler = arguments.compiler.split()
+    if not shutil.which(compiler[0]) or not shutil.which("yosys"):
+        fail(f"{compiler[0]} or yosys is not on PATH")
     work.mkdir(parents=True, exist_ok=True)
     say(f"netlist {netlist} ({time.ctime(netlist.stat().st_mtime)})")
     say(f"chains {chain_file} ({time.ctime(chain_file.stat().st_mtime)})")
@@ -286,7 +288,7 @@ def main():
     # Compile the netlist
     objects = work / "obj"
     shutil.rmtree(objects, ignore_errors=True)
-    command = ["verilator", "--binary", "--timing", "-j", str(arguments.threads), "-Wno-fatal", "-Wno-lint",
+    command = compiler + ["--binary", "--timing", "-j", str(arguments.threads), "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--x-assign", "unique", "--x-initial", "unique", "--top-module", "scan_shift_tb",
                "--Mdir", str(objects), "-o", "scan_shift_tb", "-CFLAGS", "-O1", "--output-split", "20000",
                arguments.bench, arguments.sram_model, str(models), str(simulated)]

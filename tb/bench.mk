@@ -17,7 +17,7 @@ BENCH_MODELS = $(shell cat sim/files.f)
 $(BENCH_DIR)/obj/bench: design.json rtl/files.f sim/files.f $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_CHECKS)
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building with $(BENCH_CHECKS), log in $(BENCH_DIR)/build.log"
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	$(SIM_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 		-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
 		--Mdir $(BENCH_DIR)/obj --top-module coua_eqa_tb -o bench \
 		$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_CHECKS) > $(BENCH_DIR)/build.log 2>&1 \
