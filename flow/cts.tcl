@@ -21,6 +21,7 @@ set core [$block getCoreArea]
 # move each root clock mux beside its clock port
 # The placer pulls the muxes south to scan_clk, which would route both functional clocks
 # the length of the die before their trees start.
+set root_muxes {}
 foreach clock [all_clocks] {
   set port [$block findBTerm [get_name [get_property $clock sources]]]
   if {$port eq "NULL"} {
@@ -38,10 +39,16 @@ foreach clock [all_clocks] {
     }
     $mux setLocation $x $y
     $mux setPlacementStatus PLACED
+    lappend root_muxes $mux
     puts "cts: [$mux getName] moved beside [$port getName]"
   }
 }
 detailed_placement
+
+# lock the muxes once legal, because timing repair otherwise pulls them back towards scan_clk
+foreach mux $root_muxes {
+  $mux setPlacementStatus LOCKED
+}
 
 # nets of a tree below a net, through buffers, inverters and the root muxes, not through clock gates
 proc tree_nets {net} {

@@ -99,9 +99,11 @@ set moved {}
 if {$needs_repair} {
   # take the fill out, and keep the routed cells in place while the repair legalizes its own
   remove_fillers
+  set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   global_route -start_incremental
@@ -117,11 +119,8 @@ if {$needs_repair} {
 
   # legalize the new and resized cells around the locked ones
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]
-        && ![string match TAPCELL* [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   check_placement -verbose
 
