@@ -118,5 +118,6 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - ``cfg_phase`` loads from the enable register's next state.
      - every bench run (the master uses ``cfg_phase`` directly)
 
-Every bench run named above passes on the frozen RTL, and run 008 (``runs/``) passes
-sign-off's timing, crossings and the project's skew, insertion and reset checks.
+Every bench run named above passes on the RTL of run 012, and run 012 (``runs/``)
+passes sign-off's timing, crossings and the project's skew, insertion and reset
+checks.

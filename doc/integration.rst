@@ -2,78 +2,338 @@ Integration notes
 =================
 
 Coua-EQA is delivered as one hardened partition, ``coua_eqa``, that abuts the lane's
-receive DSP on its west edge. This note lists what you receive and what you must
-provide when you place it in the receive lane.
+receive DSP on its west edge. This note gives what you receive, the figures you
+balance your clocks and budgets against, and what you must provide when you place it
+in the receive lane. Unless a figure names another run, it comes from run 012, recorded
+in ``runs/006_closure_signoff.rst``.
 
 Hand-off views
 --------------
 
+``make views`` builds every view from the final database and collects them in
+``build/handoff``, with ``MANIFEST.txt`` listing their SHA-256 checksums. Nothing in
+the folder needs this repository's tools to read.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Made by
-     - File
-   * - Routed database and DEF
-     - ``make final``
-     - ``build/final/coua_eqa.odb``, ``build/final/coua_eqa.def``
-   * - GDS
-     - ``make final``
-     - ``build/final/coua_eqa.gds``
-   * - Netlist and SPEF
-     - ``make final``
-     - ``build/final/coua_eqa.v``, ``build/final/coua_eqa.spef``
-   * - LEF abstract
-     - ``make views``
-     - ``build/views/coua_eqa.lef``
-   * - Timing models, SS and FF
-     - ``make views``
-     - ``build/views/coua_eqa_SS.lib``, ``build/views/coua_eqa_FF.lib``
-   * - Constraints by mode
-     - committed
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-   * - Pin order
-     - ``make floorplan``
-     - ``build/floorplan/pin_order.csv``
-   * - Hold-buffer area by clock pair
-     - ``make check-hold-buffers``
-     - ``build/final/reports/hold_buffers.rpt``
+   * - File in ``build/handoff``
+     - Contents
+   * - ``coua_eqa.odb``, ``coua_eqa.def``
+     - routed and filled database after the closure ECO, and its DEF
+   * - ``coua_eqa.gds``
+     - GDS, with the SRAMs as their LEF abstracts
+   * - ``coua_eqa.v``, ``coua_eqa.spef``
+     - routed netlist without taps and fill, and its extracted parasitics
+   * - ``coua_eqa.lef``
+     - abstract, every layer in use blocked over the die
+   * - ``coua_eqa_SS.lib``, ``coua_eqa_FF.lib``
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``func.sdc``, ``shift.sdc``
+     - stand-alone constraints per mode (see below)
+   * - ``pin_order.csv``
+     - every pin's edge, layer and centre; also committed as ``doc/handoff/pin_order.csv``
+   * - ``hold_buffers.rpt``, ``hold_buffer_groups.rst``
+     - hold-buffer area by clock pair and by endpoint group
 
-The SRAM views are the kit's ``fakeregfile_128x64`` abstract and typical Liberty. Every
-figure that rests on them (SRAM access and setup, macro power) is an estimate, and
-the timing models carry the SRAM's 10% derate.
+Each timing model is written in a session of its own with one corner loaded, from the
+functional constraints without their ``set_driving_cell`` lines, so the fast model
+carries the fast clock to output and your drivers set the input slew.
 
-Each timing model is written from its own session with one corner loaded, from an SDC
-without the ``set_driving_cell`` lines, so the fast model carries the fast clock to
-output and no driving cell delay is counted twice at the top.
+Constraints
+-----------
 
-Clocks and resets
------------------
+The committed files in ``constraints/`` are sign-off's input and source a file of the
+sign-off installation. Use ``build/handoff/func.sdc`` and ``shift.sdc`` instead. In
+them every port budget names its clock, its delay and the register clock pin that it
+counts from. That register is the one nearest the clock's mean arrival at the port
+registers, and it differs between SS, TT and FF, so such a budget is a ``switch`` on
+the Tcl variable ``timing_corner``. Set ``timing_corner`` to ``SS``, ``TT`` or ``FF``
+before you read a file. ``make check-handoff-sdc`` shows that the hand-off files give
+the same worst setup and hold slack per clock group as the committed ones, within
+1 ps, at every corner in both modes.
+
+Note that OpenSTA passes no rising edge through a clock gate whose ``SE`` input is
+held at 1. In ``shift`` the SS reference of ``scan_clk`` sits behind such a gate, so
+OpenSTA leaves the port paths of ``shift.sdc`` untimed at SS without an error. Time
+``shift`` flat, or check the reference's arrival before you trust those paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Clock
+     - Max / min
+     - Counts from
+   * - ``dsp_sample``, ``dsp_decision``, ``dsp_error`` in
+     - ``clk_rx``
+     - 785 / 20 ps
+     - mean ``clk_rx`` arrival at the port registers
+   * - ``dsp_coef``, ``dsp_coef_commit`` out
+     - ``clk_rx``
+     - 785 / -15 ps
+     - mean ``clk_rx`` arrival at the port registers
+   * - ``afe_ctle_peak``, ``cfg_phase`` out
+     - ``clk_core``
+     - 470 / 0 ps
+     - mean ``clk_core`` arrival
+   * - AXI inputs and outputs, ``cfg_irq``
+     - ``clk_cfg``
+     - 847 / 0 ps
+     - mean ``clk_cfg`` arrival
+   * - ``scan_in``, ``scan_out``, ``scan_en`` in ``shift``
+     - ``scan_clk``
+     - 4.0 ns / 0
+     - mean ``scan_clk`` arrival
+   * - ``rx_rst_n``, ``core_rst_n``
+     - none
+     - 941.1 ps bound
+     - the port, no clock latency
+
+Clocks
+------
 
 Drive ``clk_rx`` from the DSP's divided recovered clock into the pin at the middle of
 the west edge, and ``clk_core`` from the core PLL into the pin at the middle of the
 east edge. ``clk_cfg`` is made inside the block and is not an output. Clock your AXI
 master from ``clk_core`` through a clock gate whose enable is ``cfg_phase``, with no
-register between them, so that it runs on the ``clk_cfg`` edges. The port budgets
-count from the mean clock arrival at the block's port registers, so the top must
-balance its own registers against the block's insertion delays (given per domain in
-the latest run record in ``runs/``).
+register between them, so that it runs on the ``clk_cfg`` edges.
+
+Because the port budgets count from the mean arrival at the block's port registers,
+your own registers on each interface must be balanced to these insertion delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Insertion SS (mean)
+     - Insertion TT (mean)
+     - Insertion FF (mean)
+     - Skew SS / TT / FF
+   * - ``clk_rx``
+     - 1,689
+     - 235 to 272 ps (247)
+     - 173 to 196 ps (180)
+     - 135 to 158 ps (143)
+     - 36.7 / 23.0 / 22.6 ps
+   * - ``clk_core``
+     - 8,099
+     - 233 to 259 ps (241)
+     - 172 to 195 ps (179)
+     - 138 to 160 ps (145)
+     - 26.1 / 22.3 / 21.5 ps
+   * - ``clk_cfg``
+     - 218
+     - 235 to 244 ps (239)
+     - 174 to 184 ps (179)
+     - 140 to 151 ps (145)
+     - 9.5 / 10.3 / 11.1 ps
+   * - ``scan_clk`` in ``shift``
+     - 9,788
+     - 287 to 328 ps (295)
+     - 216 to 243 ps (223)
+     - 175 to 196 ps (181)
+     - 40.9 / 27.3 / 21.5 ps
+
+Insertion is measured from the clock pin to the register clock pins on the extracted
+layout (``make check-clocks``). The ten SRAMs hang on the register trees and are
+clocked with the registers nearest them.
+
+Resets
+------
 
 ``rx_rst_n`` and ``core_rst_n`` may be asserted and released at any time, in either
-order. ``doc/interface.rst`` states what each reset does alone.
+order, and neither needs the other's clock. A reset of one domain alone leaves the
+other running.
+
+- ``rx_rst_n`` alone abandons a capture, clears ``dsp_coef`` to zero and holds
+  ``dsp_coef_commit`` low until the next commit. The core side sees
+  ``STATUS.rx_in_reset`` and waits, and an iteration in progress resumes with a fresh
+  capture or a whole commit once the rx logic is out of reset.
+- ``core_rst_n`` alone drops the AXI ready and valid outputs and ``cfg_irq`` at once,
+  returns every register of the engine and the register file to its reset value,
+  and abandons an iteration. ``dsp_coef`` keeps the last committed set, and a commit
+  in flight either completes whole or does not happen.
+
+After ``core_rst_n`` rises, the AXI outputs return 10 or 11 ``clk_core`` edges later.
+``doc/interface.rst`` gives the edge counts.
+
+DSP abutment
+------------
+
+Every DSP pin is on the west edge, on M4, with a pitch of at least 0.096 um (two M4
+tracks), between 2.27 um and 191.58 um from the south edge of the 193.86 um die. The
+64 bits of each sample, decision or error bit plane enter directly west of the SRAM
+that stores that plane, in lane order, and the 361 coefficient and commit outputs lie
+between the planes. ``doc/handoff/pin_order.csv`` gives every pin's centre.
+``clk_rx`` and ``rx_rst_n`` are on the same edge, ``clk_core`` on the east edge,
+``afe_ctle_peak`` on the north edge, and the AXI, scan, ``test_mode`` and
+``core_rst_n`` pins on the south edge (M5).
+
+Power
+-----
+
+The supply pins are the M7 straps of ``VDD`` and ``VSS`` (0.544 um wide at a
+10.8 um pitch), which your grid must reach from above. The block's static drop on the
+workload is 0.94% of the supply on ``VDD`` and 1.06% on ``VSS``, fed over all its M7
+straps. The
+specification allows 3% per rail for the block, so your grid above the straps has the
+rest of the chip budget less this share. Power on the workload is 88.8 mW at TT, of
+which 72.5 mW is the SRAMs'.
 
 Test
 ----
 
 Hold ``test_mode`` and ``scan_en`` at 0 in functional use. For scan shift, set both to
-1 and clock ``scan_clk`` at up to 100 MHz. The eight chains run from ``scan_in[i]`` to
-``scan_out[i]``. Every scan flop has an inverting output, so a chain inverts the data
-once per flop; the chain list with each flop's position comes from the layout flow
-(``build/place/scan_chains.txt``). Scan capture is not a signed-off mode.
+1 and clock ``scan_clk`` at up to 100 MHz. Every scan flop has an inverting output, so
+a chain of an odd number of flops inverts its data. Each chain starts with its
+falling-edge flops, and a lockup latch sits where a chain changes clock.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The supply pins are the M7 straps, ``VDD`` and ``VSS``. The static drop within the block
-must stay within 3% of the supply on each rail, so the top's own drop budget is what
-remains of its total after this share.
+   * - Chain
+     - Flops
+     - Domains in shift order
+     - Lockup latches
+     - Data at ``scan_out``
+   * - 0
+     - 1,221
+     - ``clk_rx`` falling (648), ``clk_rx`` rising (573)
+     - 0
+     - inverted
+   * - 1
+     - 1,221
+     - ``clk_rx`` (465), ``clk_core`` (756)
+     - 1
+     - inverted
+   * - 2
+     - 1,222
+     - ``clk_core``
+     - 0
+     - true
+   * - 3, 4, 6
+     - 1,221
+     - ``clk_core``
+     - 0
+     - inverted
+   * - 5
+     - 1,222
+     - ``clk_core``
+     - 0
+     - true
+   * - 7
+     - 1,222
+     - ``clk_core`` (1,005), ``clk_cfg`` (217)
+     - 1
+     - true
+
+The flop order of each chain is in ``build/place/scan_chains.txt``. Scan capture is
+not a signed-off mode.
+
+Hold buffers
+------------
+
+Hold buffers take 198.3 um2, 2.57% of the 7,703.9 um2 of standard cells on the routed
+database, against a limit of 8%. By the clock pair of the worst functional hold path
+through each buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pair
+     - Buffers
+     - Area (um2)
+     - Share (%)
+   * - ``clk_rx`` to ``clk_rx``
+     - 1,945
+     - 143.93
+     - 1.87
+   * - ``clk_core`` to ``clk_core``
+     - 537
+     - 31.68
+     - 0.41
+   * - ``clk_cfg`` to ``clk_cfg``
+     - 198
+     - 13.43
+     - 0.17
+   * - ``clk_cfg`` to ``clk_core``
+     - 132
+     - 7.98
+     - 0.10
+   * - ``clk_core`` to ``clk_cfg``
+     - 2
+     - 0.13
+     - 0.00
+   * - ``scan_clk`` to ``scan_clk``, ``shift`` only
+     - 16
+     - 1.14
+     - 0.01
+
+``hold_buffer_groups.rst`` sorts the same buffers by endpoint group and by the mode
+and corner whose check sets each one. Every buffer is set at FF. The 1,305 in front
+of the DSP input port registers (102.6 um2) meet the 20 ps minimum input delay against
+the reference register, because the clock paths of the reference and of each port
+register are derated apart by the 5% OCV with no reconvergence credit.
+
+Timing models
+-------------
+
+``make check-models`` compares every port arc of the SS and FF models with flat
+timing of the routed block at zero input slew and a 4 fF load. The largest
+difference, model less flat, is in this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Arcs a corner
+     - Largest difference at SS
+     - Largest difference at FF
+   * - DSP inputs, setup and hold
+     - 2,560
+     - -0.01 ps
+     - -0.01 ps
+   * - DSP outputs, clock to output
+     - 1,444
+     - -0.39 ps
+     - +0.20 ps
+   * - ``afe_ctle_peak`` and ``cfg_phase``
+     - 24
+     - -0.91 ps
+     - +0.47 ps
+   * - AXI inputs, setup and hold
+     - 276
+     - +0.71 ps
+     - +0.27 ps
+   * - AXI outputs and ``cfg_irq``
+     - 168
+     - -0.85 ps
+     - -0.28 ps
+
+The check fails over 1 ps or 1% of the arc. The 16 ``scan_in`` arcs differ by up to
+45 ps, because they model a latency-free bound and are not judged. Note that the models
+time the input checks with every output at the top of its load axis, as the model
+writer does, so the AXI read-address setup arcs are up to 3.4 ps pessimistic at a
+4 fF load, because the ready outputs are also read inside the block. The models leave
+out the following, which you must add or allow for:
+
+- Clock uncertainty, which you apply at the top. The input setup and hold arcs include
+  the block's 5% derate.
+- The derate of the clock-to-output arcs, which are written without it. Apply your
+  own 5% early and late derate to them, or outputs read about 5% optimistic.
+- The input driving cells, so your drivers set the input slew.
+- That only every second ``clk_core`` edge captures the AXI inputs. The AXI arcs
+  relate to ``clk_core``, because ``clk_cfg`` is made inside the block.
+- Shift mode. There are no ``scan_clk`` arcs, and each ``scan_in`` arc is the
+  functional 941.1 ps bound turned into a setup check against the chain head's clock.
+
+SRAM estimates
+--------------
+
+The SRAM views are the kit's ``fakeregfile_128x64`` abstract and typical-only Liberty.
+Every figure that rests on them is an estimate: SRAM access and setup times (derated
+10% each way in both models and all timing), the SRAM share of power (72.5 mW), and
+the static drop, which counts 2.0 mW per macro. The port arcs of the models start and
+end at registers, so they do not rest on the SRAM view.

@@ -306,21 +306,32 @@ Clock trees, scan and hold
 ``clk_rx`` serves the port band, the write stage and the macros' ``wclk`` pins.
 ``clk_core`` serves the core region, the read registers and the macros' ``rclk``
 pins, and ``clk_cfg`` branches from it at the divider's clock gate. Each domain's skew
-is at most 80 ps and its insertion delay at most 350 ps (420 ps on ``clk_cfg``). In
-``shift``, ``scan_clk`` enters on the south edge and reaches both root muxes, so the
-three functional trees are built to a similar insertion of about 250 ps at SS, which
-leaves room for that route and keeps the skew over all flops within 80 ps. Input port
+is at most 80 ps and its insertion delay at most 350 ps (420 ps on ``clk_cfg``). The
+two root muxes are locked beside their clock pins, at the middle of the west and east
+edges, so that repair can't pull them towards ``scan_clk``. In ``shift``, ``scan_clk``
+enters on the south edge and is buffered midway between the muxes, so the three
+functional trees are built to a similar insertion of about 250 ps at SS, and the
+earlier one is delayed behind its mux until both meet in ``shift``. That leaves room
+for the scan route (328 ps at most at SS in run 012) and keeps the skew over all flops
+within 80 ps. Input port
 registers may be clocked slightly early and output port registers slightly late,
 within sign-off's port-register window (30 ps of the mean), to hold the 20 ps and
 -15 ps minimum budgets without delay cells.
 
 Eight scan chains of equal length within 10% run from ``scan_in`` to ``scan_out``.
 Chains are ordered by domain, falling-edge flops head them, and a chain crosses a
-domain only where the lengths force it, through a lockup latch. The reset
+domain only where the lengths force it, through a lockup latch. Within a domain the
+flops are ordered by the clock gate or root that drives them, then by place, so that
+scan neighbours share a branch of the tree and their shift hold checks get its
+reconvergence credit. The reset
 synchronizers and the AXI output enable, which have asynchronous clears, are left out
 of the chains and listed in ``build/floorplan/scan_excluded.txt``. ASAP7's scan flops
 have only an inverted output, so the shifted data inverts at every flop.
 
 Hold buffers must stay under 8% of the standard-cell area on the routed database,
-reported by clock pair. LVT is the main threshold, and SLVT is kept under 25% of the
+reported by clock pair. Hold repair may use the HB delay cells, which the library
+settings otherwise bar, because one gives the delay of two or three buffers of the
+same width. A closure ECO on the routed layout repairs what remains of setup, hold,
+slew and capacitance, with routed cells locked, and changes nothing when every scene
+is met. LVT is the main threshold, and SLVT is kept under 25% of the
 cells.
