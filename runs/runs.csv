@@ -8,3 +8,9 @@ run,commit,lanes,stage,wns_clk_core_ns,wns_clk_rx_ns,wns_clk_cfg_ns,tns_ns,hold_
 006,15b4c45,64,detailed route,0.039,,,0.000,0.007,23,0,48889,7348,V4 and M5 blocked over the SRAM pin strip; signoff slack, electrical and clocks pass
 007,19eca75,64,sign-off,0.054,,,0.000,0.007,,0,50249,7862,first whole sign-off of a clean rebuild; failed structure crossings record
 008,eb0c174,64,sign-off,0.054,,,0.000,0.007,,0,50249,7862,whole sign-off of a clean rebuild with the crossings and allowances listed
+009,126a538,64,detailed route,0.053,,,0.000,0.0065,43,0,50095,7785,trial: HB delay cells freed for hold repair; 3476 hold buffers (3.11%)
+009,039ca38,64,detailed route,0.048,,,0.000,0.0077,22,0,48750,7683,trial: scan groups ordered by clock gate as well; 2193 hold buffers (2.09%)
+009,86d9a44,64,detailed route,0.060,,,0.000,0.0065,11,0,49481,7732,trial: root clock muxes locked at their ports; shift insertion 328 ps
+010,039ca38,64,sign-off,0.052,,,0.000,0.0075,22,0,48750,7683,whole sign-off at the fixed outline; failed frozen (start equals final) and record
+011,2658da0,64,sign-off,0.062,,,0.000,0.0067,22,0,49972,7768,tap walk stops at the last tap; ECO added 367 hold cells; SIGNOFF PASS with --record; shift insertion 342 ps
+012,86d9a44,64,sign-off,0.063,,,0.000,0.0058,11,0,49481,7732,run of record at the fixed outline; SIGNOFF PASS with --record; 2830 hold buffers (2.57%)

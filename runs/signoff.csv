@@ -4,16 +4,16 @@ coua_eqa,bench_cycles,133
 coua_eqa,bench_iterations,16
 coua_eqa,bench_snapshot_cycles,133
 coua_eqa,bench_trigger_to_row0_cycles,1
-coua_eqa,cell_area_um2,7861.52
+coua_eqa,cell_area_um2,7732.07
 coua_eqa,core_area_um2,18374.4
 coua_eqa,die_area_um2,18790.8
 coua_eqa,excepted_endpoints,818
 coua_eqa,exceptions,30
-coua_eqa,hold_slack_ns,0.006816
+coua_eqa,hold_slack_ns,0.00578
 coua_eqa,max_delays_ns,1.2411
 coua_eqa,period_ns,0.9411
-coua_eqa,power_mw,89.491
-coua_eqa,setup_slack_ns,0.053672
-coua_eqa,synth_cells,42441
+coua_eqa,power_mw,88.8466
+coua_eqa,setup_slack_ns,0.063177
+coua_eqa,synth_cells,42481
 coua_eqa,timed_endpoints,41547
-coua_eqa,wire_length_um,370840
+coua_eqa,wire_length_um,371635

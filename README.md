@@ -9,49 +9,51 @@ AXI4-Lite. It is one flat ASAP7 partition of about 50,000 instances, on three
 functional clocks (`clk_rx`, `clk_core`, `clk_cfg`) and a scan clock, in the modes
 `func` and `shift`.
 
-![Routed layout, made by make final (flow/routed_picture.tcl) in run 008](doc/coua_eqa.png)
+<img src="doc/coua_eqa_layout.png" alt="Layout of run 012: the two SRAM columns on the west side, the port band west of them, and the standard-cell core region to the east, under the M5 to M7 power straps, without signal wiring" height="500"> <img src="doc/coua_eqa.png" alt="Routed layout of run 012 with its signal wiring" height="500">
 
-**Status: signed off.** Run 008, a clean rebuild of commit `eb0c174` by `make
-signoff`, ended in `SIGNOFF PASS coua_eqa: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, in both modes at every corner, and every one of the
-project's own checks passed (TT hold, skew and insertion, hold-buffer area, SLVT
-share, utilization, floorplan and scan targets, views, scan shift through all eight
-chains, four-state reset). The RTL is frozen at commit `701d9df`; a later RTL change
-needs a reason from a report, a review or a failing test. Known weaknesses are listed
-at the end.
+The left picture (`make final`, `flow/layout_picture.tcl`) shows the macros, the
+placed cells and the power straps of run 012; the right one (`flow/routed_picture.tcl`)
+adds the signal wiring.
+
+**Status: signed off.** Run 012, a clean checkout of commit `86d9a44` built by `make
+signoff SIGNOFF_FLAGS=--record`, ended in `SIGNOFF PASS coua_eqa: 31 passed; not
+applicable: antenna, levels, record`, in both modes at every corner, at the outline
+fixed at RTL freeze, and every one of the project's own checks passed. The RTL was
+frozen at commit `701d9df`; two changes followed, each with a failing run as its
+reason (the tap walk stops at the last tap, and the capture write-latency assertion
+waits until the rx domain has been reset). Known weaknesses are listed at the end.
 
 ## Targets and results
 
-Figures come from run 008 (`make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-commit `eb0c174`, RTL of commit `701d9df`), from sign-off's report and the project's
-own checks; [runs/](runs/) has the records.
+Figures come from run 012 (commit `86d9a44`), from sign-off's report and the
+project's own checks; [runs/](runs/) has the records, and the figures of run 008, the
+first signed-off run, are given for comparison.
 
-| Target | Limit | Measured | By |
-|---|---|---|---|
-| Setup at SS, 5% OCV, `func` | slack >= 0 | +53.7 ps (`clk_core`) | sign-off |
-| Hold at SS / FF, `func` and `shift` | slack >= 0 | +24.5 / +6.8 ps | sign-off |
-| Hold at TT, `func` and `shift` | slack >= 0 | +12.9 ps | `scripts/hold_tt.tcl` |
-| Skew per domain, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 80 ps | 33.5 / 24.1 / 4.1 ps | `scripts/clock_report.tcl` |
-| Skew over all flops in `shift` (SS) | 80 ps | 33.5 ps | `scripts/clock_report.tcl` |
-| Insertion, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 350 / 350 / 420 ps | 239 / 258 / 240 ps | `scripts/clock_report.tcl` |
-| Insertion of `scan_clk` in `shift` (SS) | 350 ps | 302 ps | `scripts/clock_report.tcl` |
-| Hold buffers, routed database | 8% of cell area | 4.88% (rx to rx 3.42%, core 1.13%, cfg 0.22%) | `scripts/hold_buffers.tcl` |
-| SLVT cells | 25% | 0.14% | `scripts/vt_share.py` |
-| Starting utilization | 54% | 53.9% (58.8% routed) | `scripts/check_floorplan.py` |
-| Outline | 2:1, DSP on the long edge | 96.93 x 193.86 um | `scripts/check_floorplan.py` |
-| Routing layers | M1 to M7 | M1 to M7, 0 router violations, 0 DRC | sign-off |
-| Static IR drop per rail, 2.0 mW per macro | 3% | 1.0% | sign-off |
-| Scan chains, lengths within 10% | 8 | 8 of 1,221 to 1,222 flops | `scripts/check_floorplan.py`, `make scan-shift` |
-| Port to SRAM write | 3 `clk_rx` cycles | 2 edges (by structure, asserted in RTL) | `rtl/capture.sv` assertion |
-| Commit to FFE port | 5 `clk_rx` cycles | 3 edges in simulation, 4 at most with metastability | bench `test=latency` |
-| Snapshot correlation | 272 core cycles | 133 cycles | bench `test=workload` |
-| Size | about 50,000 instances | 50,249 placed cells, 42,441 synthesized | sign-off |
-| Coverage, lines / branches | 90% | 98.5% / 97.2% | sign-off |
-| Mutants caught, all / control | 85% / 70% | 100% / 85% | sign-off |
+| Target | Limit | Run 012 | Run 008 | By |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV, `func` | slack >= 0 | +63.2 ps (`clk_core`) | +53.7 ps | sign-off |
+| Hold at SS / FF, `func` and `shift` | slack >= 0 | +20.7 / +5.8 ps | +24.5 / +6.8 ps | sign-off |
+| Hold at TT, `func` and `shift` | slack >= 0 | +12.0 ps | +12.9 ps | `scripts/hold_tt.tcl` |
+| Skew, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 80 ps | 36.7 / 26.1 / 9.5 ps | 33.5 / 24.1 / 4.1 ps | `scripts/clock_report.tcl` |
+| Skew over all flops in `shift` (SS) | 80 ps | 40.9 ps | 33.5 ps | `scripts/clock_report.tcl` |
+| Insertion, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 350 / 350 / 420 ps | 272 / 259 / 244 ps | 239 / 258 / 240 ps | `scripts/clock_report.tcl` |
+| Insertion of `scan_clk` in `shift` (SS) | 350 ps | 328 ps | 302 ps | `scripts/clock_report.tcl` |
+| Hold buffers, routed database | 8% of cell area | 2.57% (2,830 cells, 198.3 um2) | 4.88% | `scripts/hold_buffers.tcl` |
+| SLVT cells | 25% | 0.11% | 0.14% | `scripts/vt_share.py` |
+| Starting utilization | 54% | 53.9% (58.1% routed) | 53.9% | `scripts/check_floorplan.py` |
+| Outline, die area | 2:1, 18,790 to 18,791 um2 | 96.93 x 193.86 um, 18,790.8 um2 | the same | sign-off goal, `scripts/check_floorplan.py` |
+| Routing layers | M1 to M7 | M1 to M7, 0 router violations, 0 DRC | the same | sign-off |
+| Static IR drop per rail, 2.0 mW per macro | 3% | 0.94% VDD, 1.06% VSS | 1.0% | sign-off |
+| Scan chains, lengths within 10% | 8 | 8 of 1,221 to 1,222 flops | the same | `scripts/check_floorplan.py`, `make scan-shift` |
+| Port to SRAM write | 3 `clk_rx` cycles | 2 edges (by structure, asserted in RTL) | the same | `rtl/capture.sv` assertion |
+| Commit to FFE port | 5 `clk_rx` cycles | 3 edges in simulation, 4 at most with metastability | the same | bench `test=latency` |
+| Snapshot correlation | 144 core cycles | 133 cycles | 133 cycles | sign-off goal, bench `test=workload` |
+| Size | about 50,000 instances | 49,481 placed cells, 42,481 synthesized | 50,249, 42,441 | sign-off |
+| Coverage, lines / branches | 90% | 98.5% / 97.3% | 98.5% / 97.2% | sign-off |
+| Mutants caught, all / control | 85% / 70% | 100% / 85% | 100% / 85% | sign-off |
 
-Power on the workload is 89.5 mW at TT, of which 72.5 mW is the SRAMs'. The SRAM
-view is the kit's typical-only abstract, so SRAM timing, power and the IR drop are
-estimates.
+Power on the workload is 88.8 mW at TT, of which 72.5 mW is the SRAMs'. The SRAM view is
+the kit's typical-only abstract, so SRAM timing, power and the IR drop are estimates.
 
 ## Building
 
@@ -64,30 +66,36 @@ to a scratch folder if you want the products outside the checkout.
 |---|---|
 | `make synth` | synthesis at SS (`build/synth/lanes64/`) |
 | `make place` | floorplan, power grid, scan, placement and placed timing |
-| `make final` | clock trees, routing, fill, final DEF, netlist, SPEF and GDS |
+| `make final` | clock trees, routing, fill, the closure ECO, final DEF, netlist, SPEF, GDS and pictures |
+| `make eco` | the closure ECO alone, with its report (`build/final/reports/eco.rpt`) |
+| `make views` | LEF, timing models and the hand-off folder `build/handoff` |
 | `make equiv` | equivalence of the last netlist with the RTL |
+| `make own-checks` | the project's own checks on the final layout |
 | `make ci` | the test command: what CI runs (see below) |
 | `make signoff` | the whole flow from a clean build, sign-off and the project's own checks |
 
 `make ci` runs the model tests, `signoff run signoff/coua_eqa.toml --only
-lock,design,bench,mutants`, synthesis and the flow through placement with a gate on
-unconstrained endpoints, unmatched constraints, illegal macros and unconnected
-supplies, equivalence of the placed netlist, `signoff --early` on the placed DEF and
-the floorplan check, and ends with a count of passed and failed checks.
+lock,design,bench,mutants,coverage`, synthesis and the flow through placement with a
+gate on unconstrained endpoints, unmatched constraints, illegal macros and
+unconnected supplies, equivalence of the placed netlist, `signoff --early` on the
+placed DEF and the floorplan check, and ends with a count of passed and failed
+checks. From a fresh clone with an empty `HOME`, `.ci/run` took 697 s (8 passed, 0
+failed) on commit `2658da0`, while another sign-off ran beside it. A whole `make
+signoff` takes about an hour: 15 minutes of flow, 30 of sign-off, and the own checks.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, constraints, integration notes |
+| `doc/` | specification, interface, design review, constraints, integration notes, published pin order |
 | `rtl/` | SystemVerilog, one module per file (`rtl/files.f`) |
 | `sim/` | simulation models of the SRAM and of the kit cells the wrappers use |
 | `model/` | Python reference model and its tests |
-| `tb/` | self-checking testbench, its runs and its pending list |
-| `tests/` | cases generated by the model and the project's own check harnesses |
-| `constraints/` | SDC of `func` and `shift` |
-| `flow/` | layout stages and their settings |
-| `scripts/` | the project's own checks |
+| `tb/` | self-checking testbench, its runs, range assertions and pending list |
+| `tests/` | cases generated by the model, the own check harnesses and the planted faults |
+| `constraints/` | SDC of `func` and `shift`, sign-off's input |
+| `flow/` | layout stages, ECO and views, and their settings |
+| `scripts/` | the project's own checks and analyses |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the design tools |
@@ -97,20 +105,33 @@ the floorplan check, and ends with a count of passed and failed checks.
 - The SRAM is the kit's `fakeregfile_128x64` abstract with a typical-only Liberty, so
   its timing (derated 10% each way), its power and the IR drop are estimates.
 - Port-to-SRAM latency is not visible at the ports. It rests on the structure and an
-  assertion in `rtl/capture.sv`; that assertion fires before reset when a simulation
-  starts from all ones, so a random-start RTL run must disable it.
-- The bench never reached the outcome "commit does not happen" for a core reset during
-  a commit, and does not test an IRQ bit set and cleared on the same edge, `test_mode`
-  in functional runs, or `ITERATIONS` wrapping.
+  assertion in `rtl/capture.sv`.
+- The bench reaches "commit does not happen" for a core reset during a commit only
+  with `clk_rx` stretched to 3 ns. At the timed period the request always spans a
+  `clk_rx` edge, and only metastability, which the simulation does not model, could
+  drop it.
+- `ITERATIONS` wrapping is checked by `make bench-wrap`, which takes about 15 minutes
+  and is not part of sign-off's bench.
+- The range assertions of `tb/coua_eqa_checks.sv` are bound into the RTL, which
+  sign-off's bench does not allow, so they run in `make bench-checks` and `make
+  bench-ones` and do not count towards sign-off's coverage or mutants.
 - Three mutants survive because no port shows them; `tb/mutants.rst` explains each.
-- The project's own equivalence check proves the placed netlist against the RTL, with
-  an RTL X free to take either value; on the routed netlist it ends undecided, which
-  sign-off's `equiv` and `rtl` checks cover instead.
-- The scan shift simulation runs in Verilator rather than the project's simulator;
-  the simulator was not tried on it.
-- Most of the 3,097 `clk_rx` hold buffers are in front of the DSP port registers, to
-  meet the 20 ps minimum input delay at FF, so those register inputs are not bare
-  pins. Their count by register was not measured on run 008.
+- The equivalence check lets an RTL X take either value. The tap index now stays in
+  range, and the row reader's plane select is held in range by assertions in every
+  run, but its 4-bit select of ten planes still gives X in the reference for the
+  values 10 to 15. On the routed netlist the check ends undecided; sign-off's `equiv`
+  and `rtl` checks cover it instead.
+- Hold repair at the clock tree over-delivers at the DSP input port registers: about
+  two HB cells a bit give 43 ps at FF where a few picoseconds are needed after
+  routing. The 5% OCV on the reference and port register clock paths, which share
+  only the root, sets most of the need.
+- The hand-off constraints resolve each budget per corner through the Tcl variable
+  `timing_corner`. OpenSTA passes no rising edge through a clock gate whose `SE` is
+  held at 1, so it leaves the `shift` port paths untimed at SS, where the reference
+  register sits behind such a gate.
+- The timing models keep the model writer's pessimism at the real 4 fF load, up to
+  3.4 ps on the AXI read-address setup arcs, and leave out the clock-to-output derate
+  and shift mode (see `doc/integration.rst`).
 - `scan_in` starts on `clk_core` in `func` only to give its crossing bound an arrival.
 
 The design was built and signed off with the tools listed in
