@@ -14,3 +14,4 @@ run,commit,lanes,stage,wns_clk_core_ns,wns_clk_rx_ns,wns_clk_cfg_ns,tns_ns,hold_
 010,039ca38,64,sign-off,0.052,,,0.000,0.0075,22,0,48750,7683,whole sign-off at the fixed outline; failed frozen (start equals final) and record
 011,2658da0,64,sign-off,0.062,,,0.000,0.0067,22,0,49972,7768,tap walk stops at the last tap; ECO added 367 hold cells; SIGNOFF PASS with --record; shift insertion 342 ps
 012,86d9a44,64,sign-off,0.063,,,0.000,0.0058,11,0,49481,7732,run of record at the fixed outline; SIGNOFF PASS with --record; 2830 hold buffers (2.57%)
+013,a0fae5b,64,sign-off,0.063,,,0.000,0.0058,11,0,49481,7732,release 1.0 with --release; SIGNOFF PASS with the record judged and all five faults caught

@@ -15,19 +15,21 @@ The left picture (`make final`, `flow/layout_picture.tcl`) shows the macros, the
 placed cells and the power straps of run 012; the right one (`flow/routed_picture.tcl`)
 adds the signal wiring.
 
-**Status: signed off.** Run 012, a clean checkout of commit `86d9a44` built by `make
-signoff SIGNOFF_FLAGS=--record`, ended in `SIGNOFF PASS coua_eqa: 31 passed; not
-applicable: antenna, levels, record`, in both modes at every corner, at the outline
-fixed at RTL freeze, and every one of the project's own checks passed. The RTL was
-frozen at commit `701d9df`; two changes followed, each with a failing run as its
-reason (the tap walk stops at the last tap, and the capture write-latency assertion
-waits until the rx domain has been reset). Known weaknesses are listed at the end.
+**Status: signed off, release 1.0.** Run 013, a clean checkout of commit `a0fae5b`
+(tag `v1.0`) built by `make signoff SIGNOFF_FLAGS=--release`, ended in `SIGNOFF PASS
+coua_eqa: 32 passed; not applicable: antenna, levels`, in both modes at every corner,
+at the outline fixed at RTL freeze, and every one of the project's own checks passed.
+The RTL was frozen at commit `701d9df`; two changes followed, each with a failing run
+as its reason (the tap walk stops at the last tap, and the capture write-latency
+assertion waits until the rx domain has been reset). Known weaknesses are listed at
+the end.
 
 ## Targets and results
 
-Figures come from run 012 (commit `86d9a44`), from sign-off's report and the
-project's own checks; [runs/](runs/) has the records, and the figures of run 008, the
-first signed-off run, are given for comparison.
+Figures come from run 012 (commit `86d9a44`, which wrote `runs/signoff.csv`), from
+sign-off's report and the project's own checks, and run 013 reproduced every one of
+them; [runs/](runs/) has the records, and the figures of run 008, the first
+signed-off run, are given for comparison.
 
 | Target | Limit | Run 012 | Run 008 | By |
 |---|---|---|---|---|
@@ -54,6 +56,30 @@ first signed-off run, are given for comparison.
 
 Power on the workload is 88.8 mW at TT, of which 72.5 mW is the SRAMs'. The SRAM view is
 the kit's typical-only abstract, so SRAM timing, power and the IR drop are estimates.
+
+## Release 1.0
+
+Release 1.0 is commit `a0fae5b`, tagged `v1.0`, signed off by run 013
+([runs/007_release.rst](runs/007_release.rst)) with the release bars of `signoff`:
+the record judged against run 012's figures, nothing open, and every planted fault,
+the slow one too, caught by its check. `make views` hands over, in `build/handoff`,
+the routed database and DEF, GDS, netlist and SPEF, LEF, SS and FF timing models,
+stand-alone constraints per mode, the pin order and the hold-buffer reports, with a
+manifest of checksums. [doc/integration.rst](doc/integration.rst) gives what chip
+integration needs to place and time the block.
+
+Signed off: setup, hold, recovery, removal, slew, capacitance and fanout in `func` and
+`shift` at SS and FF with extracted parasitics, clocks and port budgets, crossings,
+equivalence, the bench on RTL and netlists, coverage and mutants, placement, routing,
+the grid, IR drop, DRC and LVS as `signoff` runs them for ASAP7, the die area and
+snapshot correlation goals, and the project's own checks (TT hold, skew and
+insertion, hold-buffer area, SLVT share, floorplan and scan targets, views, models
+against flat timing, hand-off constraints, scan shift, four-state reset, and the
+bench with range assertions and from all ones).
+
+Estimated: everything that rests on the SRAM's typical-only view, that is its timing
+(derated 10% each way), its power and the IR drop. Every known weakness of the
+release is listed at the end of this page.
 
 ## Building
 
@@ -110,8 +136,8 @@ signoff` takes about an hour: 15 minutes of flow, 30 of sign-off, and the own ch
   with `clk_rx` stretched to 3 ns. At the timed period the request always spans a
   `clk_rx` edge, and only metastability, which the simulation does not model, could
   drop it.
-- `ITERATIONS` wrapping is checked by `make bench-wrap`, which takes about 15 minutes
-  and is not part of sign-off's bench.
+- `ITERATIONS` wrapping is checked by `make bench-wrap`, which took 20 minutes on the
+  release RTL and passed, and is not part of sign-off's bench or of `make signoff`.
 - The range assertions of `tb/coua_eqa_checks.sv` are bound into the RTL, which
   sign-off's bench does not allow, so they run in `make bench-checks` and `make
   bench-ones` and do not count towards sign-off's coverage or mutants.
