@@ -5,7 +5,8 @@ $(error scripts/handoff_sdc.mk must be included after flow/physical.mk)
 endif
 
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_SDC_WORK := $(HANDOFF_DIR)/sdc
+# logs and check sessions stay out of the hand-off folder
+HANDOFF_SDC_WORK := $(BUILD)/handoff_sdc
 HANDOFF_SDC_MODES := func shift
 HANDOFF_SDC_CORNERS ?= $(TIMING_CORNERS)
 HANDOFF_SDC_DB := $(FINAL_DIR)/$(DESIGN_TOP).odb
