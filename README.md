@@ -105,8 +105,9 @@ lock,design,bench,mutants,coverage`, synthesis and the flow through placement wi
 gate on unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, equivalence of the placed netlist, `signoff --early` on the
 placed DEF and the floorplan check, and ends with a count of passed and failed
-checks. From a fresh clone with an empty `HOME`, `.ci/run` took 697 s (8 passed, 0
-failed) on commit `2658da0`, while another sign-off ran beside it. A whole `make
+checks. From a fresh clone with an empty `HOME`, `.ci/run` took 619 s (8 passed, 0
+failed) on commit `1b06cf2` with nothing else running, and 697 s on commit `2658da0`
+beside a sign-off run. A whole `make
 signoff` takes about an hour: 15 minutes of flow, 30 of sign-off, and the own checks.
 
 ## Contents
