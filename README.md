@@ -152,6 +152,10 @@ signoff` takes about an hour: 15 minutes of flow, 30 of sign-off, and the own ch
   two HB cells a bit give 43 ps at FF where a few picoseconds are needed after
   routing. The 5% OCV on the reference and port register clock paths, which share
   only the root, sets most of the need.
+- Sign-off's OpenROAD reading of `at_mean_arrival` also averages in falling-edge
+  registers, so it can pick other reference registers than the place-and-route tool's
+  reading, which the hand-off constraints follow. On a rebuild of run 008's layout
+  the port paths of the two readings differed by up to 2.9 ps at SS in `func`.
 - The hand-off constraints resolve each budget per corner through the Tcl variable
   `timing_corner`. OpenSTA passes no rising edge through a clock gate whose `SE` is
   held at 1, so it leaves the `shift` port paths untimed at SS, where the reference
