@@ -203,18 +203,50 @@ with one line per corner. You must set ``timing_corner`` to ``SS``, ``TT`` or
 register can stand in for the three, however close its arrival. The common path
 pessimism removed on a port path depends on where the reference branches off the
 tree, and a register within 0.5 ps of the right arrival moved the slack of the
-``clk_core`` outputs by 8 ps. An explicit latency would lose that credit
-altogether.
+``clk_core`` outputs by 8 ps.
 
 The references are those that ``at_mean_arrival`` picks in the place-and-route tool, and
 the check below holds the files to that reading. Its version for OpenROAD
 also counts the falling-edge registers into the mean, so on the same layout it can
 pick other registers, and port paths then read a few picoseconds apart (up to
-2.9 ps at SS in ``func``). Note also that OpenSTA passes no rising edge through a
-clock gate whose ``SE`` is held at 1, so in ``shift`` a reference behind such a gate
-has no arrival there, and OpenSTA then leaves the port paths untimed without an
-error. Look at the reference registers before you time the hand-off files in
-OpenSTA.
+2.9 ps at SS in ``func``).
+
+References behind a held clock gate
+-----------------------------------
+
+OpenSTA passes no rising edge through an integrated clock gate whose ``ENA`` or
+``SE`` input is held at 1, because the gate's conditional arcs then disable its
+plain clock arc and only a falling arc is left. In ``shift`` every gate has ``SE``
+at 1, so a reference register behind one has no arrival in OpenSTA, which then
+drops the budgets that count from it without an error.
+
+The generator walks the clock path above each reference and looks for such a gate.
+Where it finds one, the budgets of that corner count from the clock input of the
+topmost held gate instead and carry the register's own latency below that pin,
+taken from the routed layout with the 5% derate applied:
+
+=====================  ============================
+Budget                 Delay written
+=====================  ============================
+``-max`` input delay   delay + late latency
+``-min`` input delay   delay + early latency
+``-max`` output delay  delay - early latency
+``-min`` output delay  delay - late latency
+=====================  ============================
+
+The file says so in a comment above the budgets, with the gate and both values.
+The new reference still lies on the clock tree, so the common path credit stays
+as committed. A bare latency without a reference pin was tried first and lost that
+credit, 20.7 ps on the ``scan_clk`` outputs at SS, which the 1 ps comparison
+below does not allow. On the release layout this applies to ``scan_clk``:
+
+======  ==========================================  ===========  ==========
+Corner  Counts from                                 Early (ps)   Late (ps)
+======  ==========================================  ===========  ==========
+SS      ``u_ctle_stats.u_pipeline_gate.u_icg/CLK``  129.156      158.364
+TT      ``u_ctle_stats.u_pipeline_gate.u_icg/CLK``  95.305       115.216
+FF      ``u_row_reader.g_full_row.beat_row[425]``   (register)   (register)
+======  ==========================================  ===========  ==========
 
 Checking the hand-off constraints
 ---------------------------------
@@ -228,12 +260,68 @@ outputs of each clock. The check prints both sets side by side and fails on a
 difference over 1 ps, on a figure that only one set has, and on any warning or
 error while a file is read.
 
+The place-and-route tool passes the held gates, so this comparison can't see a
+budget that OpenSTA drops. ``scripts/check_handoff_ports.tcl`` therefore reads
+each hand-off file in a plain OpenSTA session as well, with only the netlist, the
+SPEF and the file, and sorts every port path into one of four classes, once for
+setup and once for hold. A port path is a pair of an input and a register or
+macro pin that it reaches, or of a register or macro and an output that it
+reaches.
+
+=================  ============================================================
+Class              Meaning
+=================  ============================================================
+``timed``          the pair has a path with a check
+``false``          a ``set_false_path`` of the file covers the pair
+``unclocked``      the register gets no active clock edge in OpenSTA, so no
+                   port budget can time it
+``unconstrained``  anything else, for example a budget that counts from a pin
+                   without an arrival, or a port with no budget
+=================  ============================================================
+
+Any unconstrained port path fails the check, and the first pair of each port bus
+is printed. On the release layout the counts are the same at SS, TT and FF:
+
+======  =====  =======  ======  =========  =============
+Mode    Check  Timed    False   Unclocked  Unconstrained
+======  =====  =======  ======  =========  =============
+func    setup  4436     0       0          0
+func    hold   4416     20      0          0
+shift   setup  658      0       3778       0
+shift   hold   654      4       3778       0
+======  =====  =======  ======  =========  =============
+
+Note that the 3778 unclocked port paths of ``shift`` remain untimed in OpenSTA.
+They end at or start from registers behind the held gates, which OpenSTA does not
+clock in ``shift`` with any constraints, the committed ones included. They are the
+AXI4-Lite inputs and outputs, the coefficient outputs, four ``scan_in`` chain heads
+and five ``scan_out`` chain tails. Time ``shift`` with the place-and-route tool's
+timer if you need those paths.
+
 To check a copy, for example one from which you deleted a budget, give its folder
 in ``HANDOFF_SDC_DIR`` and a scratch folder for the logs in ``HANDOFF_SDC_CHECK_DIR``::
 
     make check-handoff-sdc HANDOFF_SDC_DIR=/tmp/dropped HANDOFF_SDC_CHECK_DIR=/tmp/dropped/check
 
-Without the minimum input delay of the DSP inputs, the hold figure of the inputs
-to ``clk_rx`` is missing at every corner and the check fails.
-``tests/faults/handoff_sdc_drop_budget.patch`` plants that fault in the
-generator.
+To write and check the files of another layout, name its database, netlist and
+SPEF, and give it its own folders so that the release's files stay as they are::
+
+    make handoff-sdc check-handoff-sdc \
+        HANDOFF_SDC_DB=build/eco/clamp_count/final/coua_eqa.odb \
+        HANDOFF_SDC_NETLIST=build/eco/clamp_count/final/coua_eqa.v \
+        HANDOFF_SDC_SPEF=build/eco/clamp_count/final/coua_eqa.spef \
+        HANDOFF_DIR=build/eco/clamp_count/handoff HANDOFF_SDC_WORK=build/eco/clamp_count/handoff_sdc
+
+Two planted faults show that the check fails:
+
+==========================================  ==================================================
+Patch in ``tests/faults/``                  Result
+==========================================  ==================================================
+``handoff_sdc_drop_budget.patch``           drops the minimum input delay of the DSP inputs,
+                                            so the hold figure of the inputs to ``clk_rx`` is
+                                            missing and 640 hold port paths are unconstrained
+                                            in each mode and corner
+``handoff_sdc_unconstrained.patch``         keeps the reference behind the held gate, so
+                                            4019 setup and 4019 hold port paths of ``shift``
+                                            are unconstrained at SS and at TT
+==========================================  ==================================================

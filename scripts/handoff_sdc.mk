@@ -23,6 +23,9 @@ HANDOFF_SDC_CHECK_DIR ?= $(HANDOFF_SDC_WORK)/check
 HANDOFF_SDC_CHECK_CORNERS ?= $(HANDOFF_SDC_CORNERS)
 HANDOFF_SDC_JOBS ?= 4
 
+# OpenSTA counts the port paths, because it reads the hand-off files as chip integration does
+HANDOFF_SDC_TIMER ?= sta -no_splash -threads 2 -exit
+
 .PHONY: handoff-sdc check-handoff-sdc handoff-sdc-always
 handoff-sdc-always:
 
@@ -51,8 +54,8 @@ $(HANDOFF_SDC_FILES): $(HANDOFF_DIR)/%.sdc: scripts/handoff_sdc.tcl $(PHYSICAL_F
 
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
-# one session a mode, corner and set of constraints, the committed one first
-# A pair prints only its progress here, and its table once every pair is done.
+# per mode and corner, the committed and the hand-off slacks, then the port paths of the hand-off file
+# A pair prints only its progress here, and its tables once every pair is done.
 HANDOFF_SDC_CHECK_ENV = PLATFORM_DIR=$(ASAP7_DIR) DESIGN_TOP=$(DESIGN_TOP) CHECK_NETLIST=$(HANDOFF_SDC_NETLIST) \
 	CHECK_SPEF=$(HANDOFF_SDC_SPEF)
 HANDOFF_SDC_CHECK_PAIR = \
@@ -64,6 +67,9 @@ HANDOFF_SDC_CHECK_PAIR = \
 		CHECK_FIGURES=$$base.handoff CHECK_REFERENCE=$$base.committed $(PNR) scripts/check_handoff_sdc.tcl \
 		> $$base.handoff.log 2>&1; \
 	status=$$?; \
+	$(HANDOFF_SDC_CHECK_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$(HANDOFF_SDC_DIR)/$$mode.sdc \
+		CHECK_REPORT=$$base.ports $(HANDOFF_SDC_TIMER) scripts/check_handoff_ports.tcl > $$base.ports.log 2>&1 \
+		|| status=1; \
 	echo "check-handoff-sdc: $$mode $$corner finished with status $$status in $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
@@ -73,8 +79,8 @@ HANDOFF_SDC_CHECK_JOBS = $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(
 check-handoff-sdc: private PNR_THREADS = 2
 check-handoff-sdc: $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_SDC_DIR)/shift.sdc $(HANDOFF_SDC_STAMP)
 	@mkdir -p $(HANDOFF_SDC_CHECK_DIR)
-	@rm -f $(HANDOFF_SDC_CHECK_DIR)/*.committed* $(HANDOFF_SDC_CHECK_DIR)/*.handoff*
-	@echo "check-handoff-sdc: $(HANDOFF_SDC_DIR) against the committed constraints at $(HANDOFF_SDC_CHECK_CORNERS)"
+	@rm -f $(HANDOFF_SDC_CHECK_DIR)/*.committed* $(HANDOFF_SDC_CHECK_DIR)/*.handoff* $(HANDOFF_SDC_CHECK_DIR)/*.ports*
+	@echo "check-handoff-sdc: $(HANDOFF_SDC_DIR) against the committed constraints and for port paths at $(HANDOFF_SDC_CHECK_CORNERS)"
 	@start=$$(date +%s); status=0; \
 	printf '%s\n' $(HANDOFF_SDC_CHECK_JOBS) | xargs -P $(HANDOFF_SDC_JOBS) -L 1 bash -c '$(HANDOFF_SDC_CHECK_PAIR)' pair || status=1; \
 	for mode in $(HANDOFF_SDC_MODES); do for corner in $(HANDOFF_SDC_CHECK_CORNERS); do \
@@ -83,6 +89,9 @@ check-handoff-sdc: $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_SDC_DIR)/shift.sdc $(HA
 		grep -E '^check_handoff_sdc: |Error|ERROR' $$base.handoff.log \
 			|| { echo "check-handoff-sdc: $$mode $$corner has no table"; status=1; }; \
 		grep -q "^check_handoff_sdc: PASS $$mode $$corner" $$base.handoff.log 2>/dev/null || status=1; \
+		grep -E '^check_handoff_ports: |Error|ERROR' $$base.ports.log \
+			|| { echo "check-handoff-sdc: $$mode $$corner has no port count"; status=1; }; \
+		grep -q "^check_handoff_ports: PASS $$mode $$corner" $$base.ports.log 2>/dev/null || status=1; \
 	done; done; \
 	elapsed=$$(( $$(date +%s) - start )); \
 	if [ $$status -eq 0 ]; then echo "check-handoff-sdc: PASS in $$elapsed s"; \
