@@ -29,10 +29,12 @@ EQUIV_SCAN ?= 0
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/eco.mk
 include scripts/checks.mk
 include tb/bench.mk
 ifneq ($(wildcard flow/physical.mk),)
 include scripts/analysis.mk
+include eco/clamp_count/eco.mk
 endif
 
 .PHONY: synth equiv clean
@@ -85,9 +87,11 @@ own-checks:
 	done; \
 	if [ $$status -eq 0 ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL"; fi; exit $$status
 
+# Release 1.0 first, then release 1.1, the CLAMP_COUNT ECO on its database (ECO_SIGNOFF_FLAGS for its sign-off).
 signoff:
 	$(MAKE) synth final views
 	@status=0; \
 	signoff run signoff/coua_eqa.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coua_eqa || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-clamp-count-signoff || status=1; \
 	exit $$status

@@ -32,6 +32,10 @@ check model make model-test
 # Lock, design, bench, mutants and coverage
 check function signoff run signoff/coua_eqa.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function
 
+# Release 1.1: the patched copy, its model and its bench
+check eco-function bash -c 'make eco-clamp-count-src && python3 -m pytest -q build/eco/clamp_count/src/model \
+    && signoff run signoff/coua_eqa_clamp_count.toml --only lock,design,bench -j 6 --out build/signoff/ci-eco-function'
+
 # Synthesis and the flow through placement, with its gate
 check synthesis make synth
 check placement make place
