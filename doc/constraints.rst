@@ -211,42 +211,31 @@ also counts the falling-edge registers into the mean, so on the same layout it c
 pick other registers, and port paths then read a few picoseconds apart (up to
 2.9 ps at SS in ``func``).
 
-References behind a held clock gate
------------------------------------
+Clock gates held open in ``shift``
+----------------------------------
 
-OpenSTA passes no rising edge through an integrated clock gate whose ``ENA`` or
-``SE`` input is held at 1, because the gate's conditional arcs then disable its
-plain clock arc and only a falling arc is left. In ``shift`` every gate has ``SE``
-at 1, so a reference register behind one has no arrival in OpenSTA, which then
-drops the budgets that count from it without an error.
+OpenSTA passes no rising edge through an integrated clock gate whose ``SE`` or
+``ENA`` input is held at 1. The Liberty model of the ASAP7 gate (``ICGx*``) then
+selects a conditional ``CLK`` to ``GCLK`` arc, which is falling only, and switches
+the plain arc off. In ``shift`` the case analysis on ``scan_en`` holds ``SE`` of all
+11 gates at 1, so in a plain OpenSTA session the registers behind them get no clock.
+Their port paths go untimed, and so does every budget that counts from one of them,
+without an error. The place-and-route tool passes the edge and shows neither.
 
-The generator walks the clock path above each reference and looks for such a gate.
-Where it finds one, the budgets of that corner count from the clock input of the
-topmost held gate instead and carry the register's own latency below that pin,
-taken from the routed layout with the 5% derate applied:
+The generator therefore looks for every clock gate that carries a clock and has an
+input held at 1 in the mode, and writes ``set_case_analysis 0`` on that input after
+the committed case analysis, with the reason in a comment. The gate then takes its
+plain arc, the only one with a rising edge, and the registers behind it are clocked
+as in silicon. The other enable input must be left free, because with both inputs
+constant the arc stays conditional, and the generator stops with an error if it is
+not. The committed ``shift.sdc`` keeps ``SE`` at 1, and ``func.sdc`` holds no gate,
+so its hand-off file gets no such lines.
 
-=====================  ============================
-Budget                 Delay written
-=====================  ============================
-``-max`` input delay   delay + late latency
-``-min`` input delay   delay + early latency
-``-max`` output delay  delay - early latency
-``-min`` output delay  delay - late latency
-=====================  ============================
-
-The file says so in a comment above the budgets, with the gate and both values.
-The new reference still lies on the clock tree, so the common path credit stays
-as committed. A bare latency without a reference pin was tried first and lost that
-credit, 20.7 ps on the ``scan_clk`` outputs at SS, which the 1 ps comparison
-below does not allow. On the release layout this applies to ``scan_clk``:
-
-======  ==========================================  ===========  ==========
-Corner  Counts from                                 Early (ps)   Late (ps)
-======  ==========================================  ===========  ==========
-SS      ``u_ctle_stats.u_pipeline_gate.u_icg/CLK``  129.156      158.364
-TT      ``u_ctle_stats.u_pipeline_gate.u_icg/CLK``  95.305       115.216
-FF      ``u_row_reader.g_full_row.beat_row[425]``   (register)   (register)
-======  ==========================================  ===========  ==========
+With ``SE`` at 0 the setup and hold checks on ``ENA`` use the gate's tables for
+``SE`` low instead of its default ones. They are not cut by a false path, because
+OpenSTA times the default checks with ``SE`` at 1 as well, so the release adds no
+check. On the release layout the smallest ``ENA`` hold slack in ``shift`` at SS is
+169 ps either way, far above the 21 ps worst hold slack of ``scan_clk``.
 
 Checking the hand-off constraints
 ---------------------------------
@@ -261,10 +250,10 @@ difference over 1 ps, on a figure that only one set has, and on any warning or
 error while a file is read.
 
 The place-and-route tool passes the held gates, so this comparison can't see a
-budget that OpenSTA drops. ``scripts/check_handoff_ports.tcl`` therefore reads
-each hand-off file in a plain OpenSTA session as well, with only the netlist, the
-SPEF and the file, and sorts every port path into one of four classes, once for
-setup and once for hold. A port path is a pair of an input and a register or
+port path that OpenSTA leaves untimed. ``scripts/check_handoff_ports.tcl``
+therefore reads each hand-off file in a plain OpenSTA session as well, with only
+the netlist, the SPEF and the file, and sorts every port path into one of four
+classes, once for setup and once for hold. A port path is a pair of an input and a register or
 macro pin that it reaches, or of a register or macro and an output that it
 reaches.
 
@@ -279,24 +268,24 @@ Class              Meaning
                    without an arrival, or a port with no budget
 =================  ============================================================
 
-Any unconstrained port path fails the check, and the first pair of each port bus
-is printed. On the release layout the counts are the same at SS, TT and FF:
+Any unclocked or unconstrained port path fails the check, and the first pair of
+each port bus is printed with its class. On the release layout the counts are the
+same at SS, TT and FF:
 
 ======  =====  =======  ======  =========  =============
 Mode    Check  Timed    False   Unclocked  Unconstrained
 ======  =====  =======  ======  =========  =============
 func    setup  4436     0       0          0
 func    hold   4416     20      0          0
-shift   setup  658      0       3778       0
-shift   hold   654      4       3778       0
+shift   setup  4436     0       0          0
+shift   hold   4432     4       0          0
 ======  =====  =======  ======  =========  =============
 
-Note that the 3778 unclocked port paths of ``shift`` remain untimed in OpenSTA.
-They end at or start from registers behind the held gates, which OpenSTA does not
-clock in ``shift`` with any constraints, the committed ones included. They are the
-AXI4-Lite inputs and outputs, the coefficient outputs, four ``scan_in`` chain heads
-and five ``scan_out`` chain tails. Time ``shift`` with the place-and-route tool's
-timer if you need those paths.
+Without the release of the held gates, the port paths of the registers behind
+them go unclocked in ``shift``. They are the AXI4-Lite inputs and outputs, the
+coefficient outputs, four ``scan_in`` chain heads and five ``scan_out`` chain
+tails. At SS and TT the reference of ``scan_clk`` is such a register too, so every
+other budget of ``shift`` is left unconstrained as well.
 
 To check a copy, for example one from which you deleted a budget, give its folder
 in ``HANDOFF_SDC_DIR`` and a scratch folder for the logs in ``HANDOFF_SDC_CHECK_DIR``::
@@ -321,7 +310,8 @@ Patch in ``tests/faults/``                  Result
                                             so the hold figure of the inputs to ``clk_rx`` is
                                             missing and 640 hold port paths are unconstrained
                                             in each mode and corner
-``handoff_sdc_unconstrained.patch``         keeps the reference behind the held gate, so
-                                            4019 setup and 4019 hold port paths of ``shift``
-                                            are unconstrained at SS and at TT
+``handoff_sdc_unconstrained.patch``         leaves the held gates of ``shift`` as they are,
+                                            so 3778 setup and 3778 hold port paths are
+                                            unclocked at FF, and at SS and TT 4019 of each
+                                            are unconstrained and 413 unclocked
 ==========================================  ==================================================

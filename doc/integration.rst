@@ -51,12 +51,15 @@ registers, and it differs between SS, TT and FF, so such a budget is a ``switch`
 the Tcl variable ``timing_corner``. Set ``timing_corner`` to ``SS``, ``TT`` or ``FF``
 before you read a file. ``make check-handoff-sdc`` shows that the hand-off files give
 the same worst setup and hold slack per clock group as the committed ones, within
-1 ps, at every corner in both modes.
+1 ps, at every corner in both modes, and that OpenSTA times every port path of them
+that no false path covers.
 
 Note that OpenSTA passes no rising edge through a clock gate whose ``SE`` input is
-held at 1. In ``shift`` the SS reference of ``scan_clk`` sits behind such a gate, so
-OpenSTA leaves the port paths of ``shift.sdc`` untimed at SS without an error. Time
-``shift`` flat, or check the reference's arrival before you trust those paths.
+held at 1, as every gate's is in ``shift``, and would leave the registers behind the
+gates without a clock. ``shift.sdc`` therefore sets ``SE`` of those 11 gates to 0
+after its case analysis, as a comment there states. The gates stay open in silicon,
+and the lines only let OpenSTA take the gate's plain clock arc, so keep them if you
+edit the file.
 
 .. list-table::
    :header-rows: 1

@@ -95,8 +95,9 @@ foreach cell [concat [all_registers -cells] [get_cells -hierarchical * -filter "
 puts "check_handoff_ports: [dict size $registers] registers and macros"
 
 # sort each port path into timed, covered by a false path, at an unclocked register, or unconstrained
-# A register behind a clock gate whose ENA or SE is held at 1 sees no rising clock edge in OpenSTA. Its port
-# paths stay untimed whatever the port budgets say, so they are counted apart and don't fail the check.
+# A register behind a clock gate whose ENA or SE is held at 1 sees no rising clock edge in OpenSTA, so its port
+# paths stay untimed whatever the port budgets say. They are counted apart from the unconstrained ones, because
+# the fix lies in the clock path, and both fail the check.
 set tally [dict create max [dict create timed 0 false 0 unclocked 0 unconstrained 0] \
              min [dict create timed 0 false 0 unclocked 0 unconstrained 0]]
 set examples {}
@@ -110,9 +111,11 @@ proc sort_path {check kind port register timed unclocked} {
     set outcome unclocked
   } else {
     set outcome unconstrained
+  }
+  if {$outcome in {unclocked unconstrained}} {
     regsub {\[[0-9]+\]$} $port {} bus
-    if {![dict exists $examples $bus]} {
-      dict set examples $bus "$check $kind $port [lindex $register 0]"
+    if {![dict exists $examples $outcome $bus]} {
+      dict set examples $outcome $bus "$check $kind $port [lindex $register 0]"
     }
   }
   dict update tally $check counts {
@@ -192,7 +195,7 @@ foreach port [all_outputs] {
 puts "check_handoff_ports: outputs sorted after [expr {[clock seconds] - $started}] s"
 
 # write and print the counts
-set unconstrained 0
+set untimed 0
 set file [open $report_file w]
 puts [format "check_handoff_ports: %-6s %8s %8s %10s %14s" check timed false unclocked unconstrained]
 foreach check {max min} label {setup hold} {
@@ -200,14 +203,16 @@ foreach check {max min} label {setup hold} {
   set line [format "%-6s %8d %8d %10d %14d" $label {*}[dict values $counts]]
   puts $file $line
   puts "check_handoff_ports: $line"
-  incr unconstrained [dict get $counts unconstrained]
+  incr untimed [expr {[dict get $counts unclocked] + [dict get $counts unconstrained]}]
 }
-foreach example [lrange [dict values $examples] 0 19] {
-  puts $file "unconstrained $example"
-  puts "check_handoff_ports: unconstrained $example"
+dict for {outcome buses} $examples {
+  foreach example [lrange [dict values $buses] 0 19] {
+    puts $file "$outcome $example"
+    puts "check_handoff_ports: $outcome $example"
+  }
 }
 close $file
-if {$unconstrained} {
-  error "check_handoff_ports: FAIL $mode $corner, $unconstrained unconstrained port paths"
+if {$untimed} {
+  error "check_handoff_ports: FAIL $mode $corner, $untimed unclocked or unconstrained port paths"
 }
-puts "check_handoff_ports: PASS $mode $corner, 0 unconstrained port paths"
+puts "check_handoff_ports: PASS $mode $corner, every port path timed or covered by a false path"
