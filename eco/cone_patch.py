@@ -563,8 +563,11 @@ def main():
             return ("net", port_buffers[port])
         return ("port", port)
 
+    unusable = set()
+    layout_proved = set()
+
     def layout_net(old_net):
-        if old_net.startswith("const"):
+        if old_net.startswith("const") or old_net in unusable:
             return None
         if old_net in old.inputs:
             return port_net(old_net)
@@ -583,15 +586,15 @@ def main():
     old_by_signature = {}
     rare = patterns // args.rare
     for net in list(old.drivers) + old.inputs:
-        old_by_hash.setdefault(old_hash.net(net), net)
+        old_by_hash.setdefault(old_hash.net(net), []).append(net)
         if rare <= old_ones[net] <= patterns - rare and layout_net(net) is not None:
             old_by_signature.setdefault(old_signature[net], net)
 
-    # copy what has no equal in the released netlist, from the changed inputs back
-    new_cells = {}
-    new_nets = {}
-    reused = {}
-    mapping = {}
+    def structural_match(net):
+        for found in old_by_hash.get(new_hash.net(net), []):
+            if layout_net(found) is not None:
+                return found
+        return None
 
     # nets of the changed cones that equal a released net in simulation but not in structure, proved on a miter
     cone_nets = set()
@@ -610,8 +613,7 @@ def main():
         stack.extend(n for p, n in pins.items() if DIRECTIONS[master][p] != "OUTPUT")
     pairs = []
     for net in sorted(cone_nets):
-        found = old_by_hash.get(new_hash.net(net))
-        if found is not None and layout_net(found) is not None:
+        if structural_match(net) is not None:
             continue
         if rare <= new_ones[net] <= patterns - rare and new_signature[net] in old_by_signature:
             pairs.append((old_by_signature[new_signature[net]], net))
@@ -624,92 +626,128 @@ def main():
     log(f"{len(cone_nets)} nets in the changed cones, {len(pairs)} equal a released net in simulation, "
         f"{len(proven)} of them proved")
 
-    def map_net(net):
-        if net in mapping:
-            return mapping[net]
-        stack = [net]
-        while stack:
-            top = stack[-1]
-            if top in mapping:
-                stack.pop()
-                continue
-            key = new_hash.net(top)
-            found = old_by_hash.get(key)
-            if found is None or layout_net(found) is None:
-                found = old_by_signature[new_signature[top]] if top in proven else None
-            if found is not None:
-                target = layout_net(found)
-                if target is not None:
-                    mapping[top] = target
-                    reused[top] = target
+    def build_patch(new_cells, new_nets, reused, mapping):
+        def map_net(net):
+            if net in mapping:
+                return mapping[net]
+            stack = [net]
+            while stack:
+                top = stack[-1]
+                if top in mapping:
                     stack.pop()
                     continue
-            if top.startswith("const"):
-                fail(f"constant {top} needed by the patch has no tie cell in the released layout")
-            if top in new.inputs:
-                mapping[top] = port_net(top)
+                found = structural_match(top)
+                if found is None and top in proven and layout_net(old_by_signature[new_signature[top]]) is not None:
+                    found = old_by_signature[new_signature[top]]
+                if found is not None:
+                    target = layout_net(found)
+                    if target is not None:
+                        mapping[top] = target
+                        reused[top] = (found, target)
+                        stack.pop()
+                        continue
+                if top.startswith("const"):
+                    fail(f"constant {top} needed by the patch has no tie cell in the released layout")
+                if top in new.inputs:
+                    mapping[top] = port_net(top)
+                    stack.pop()
+                    continue
+                if top not in new.drivers:
+                    fail(f"net {top} of the patched netlist has no driver")
+                name, out_pin = new.drivers[top]
+                master, pins = new.cells[name]
+                if SEQUENTIAL.match(master) and name not in added_registers:
+                    fail(f"register output {name}/{out_pin} has no net in the released layout")
+                if SEQUENTIAL.match(master):
+                    net_name = f"{args.prefix}net_{len(new_nets)}"
+                    new_nets[top] = net_name
+                    mapping[top] = ("new", net_name)
+                    stack.pop()
+                    continue
+                pending = [n for p, n in pins.items() if DIRECTIONS[master][p] != "OUTPUT" and n not in mapping]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                cell_name = f"{args.prefix}{name}"
+                if cell_name not in new_cells:
+                    new_cells[cell_name] = (master, {}, name)
+                for pin, pin_net in pins.items():
+                    if DIRECTIONS[master][pin] == "OUTPUT":
+                        if pin_net not in new_nets:
+                            new_nets[pin_net] = f"{args.prefix}net_{len(new_nets)}"
+                        new_cells[cell_name][1][pin] = ("new", new_nets[pin_net])
+                    else:
+                        new_cells[cell_name][1][pin] = mapping[pin_net]
+                mapping[top] = ("new", new_nets[top])
                 stack.pop()
-                continue
-            if top not in new.drivers:
-                fail(f"net {top} of the patched netlist has no driver")
-            name, out_pin = new.drivers[top]
+            return mapping[net]
+
+        reconnect = []
+        for name, pins in changed:
+            for pin in pins:
+                reconnect.append((name, pin, map_net(new.cells[name][1][pin])))
+
+        flops = []
+        for name in added_registers:
             master, pins = new.cells[name]
-            if SEQUENTIAL.match(master) and name not in added_registers:
-                fail(f"register output {name}/{out_pin} has no net in the released layout")
-            if SEQUENTIAL.match(master):
-                net_name = f"{args.prefix}net_{len(new_nets)}"
-                new_nets[top] = net_name
-                mapping[top] = ("new", net_name)
-                stack.pop()
-                continue
-            pending = [n for p, n in pins.items() if DIRECTIONS[master][p] != "OUTPUT" and n not in mapping]
-            if pending:
-                stack.extend(pending)
-                continue
-            cell_name = f"{args.prefix}{name}"
-            if cell_name not in new_cells:
-                new_cells[cell_name] = (master, {}, name)
-            for pin, pin_net in pins.items():
+            parts = master.split("_")
+            if parts[0] not in twins:
+                fail(f"new register {name} is a {master}, which has no scan twin")
+            twin = "_".join([twins[parts[0]]] + parts[1:])
+            connections = {}
+            for pin, net in pins.items():
+                if pin == "CLK":
+                    continue
                 if DIRECTIONS[master][pin] == "OUTPUT":
-                    if pin_net not in new_nets:
-                        new_nets[pin_net] = f"{args.prefix}net_{len(new_nets)}"
-                    new_cells[cell_name][1][pin] = ("new", new_nets[pin_net])
+                    if net not in new_nets:
+                        new_nets[net] = f"{args.prefix}net_{len(new_nets)}"
+                    connections[pin] = ("new", new_nets[net])
                 else:
-                    new_cells[cell_name][1][pin] = mapping[pin_net]
-            mapping[top] = ("new", new_nets[top])
-            stack.pop()
-        return mapping[net]
+                    connections[pin] = map_net(net)
+            # the flops of the released layout on the same clock and edge
+            clock_key = new_hash.net(pins["CLK"])
+            group = sorted(n for n in old_registers if function(old.cells[n][0]) == function(master)
+                           and "CLK" in old.cells[n][1] and old_hash.net(old.cells[n][1]["CLK"]) == clock_key
+                           and n in layout.cells)
+            if not group:
+                fail(f"no released flop shares the clock of {name}")
+            flops.append((name, twin, connections, group))
+        return reconnect, flops
 
-    reconnect = []
-    for name, pins in changed:
-        for pin in pins:
-            reconnect.append((name, pin, map_net(new.cells[name][1][pin])))
-
-    flops = []
-    for name in added_registers:
-        master, pins = new.cells[name]
-        parts = master.split("_")
-        if parts[0] not in twins:
-            fail(f"new register {name} is a {master}, which has no scan twin")
-        twin = "_".join([twins[parts[0]]] + parts[1:])
-        connections = {}
-        for pin, net in pins.items():
-            if pin == "CLK":
-                continue
-            if DIRECTIONS[master][pin] == "OUTPUT":
-                if net not in new_nets:
-                    new_nets[net] = f"{args.prefix}net_{len(new_nets)}"
-                connections[pin] = ("new", new_nets[net])
-            else:
-                connections[pin] = map_net(net)
-        # the flops of the released layout on the same clock and edge
-        clock_key = new_hash.net(pins["CLK"])
-        group = sorted(n for n in old_registers if function(old.cells[n][0]) == function(master)
-                       and "CLK" in old.cells[n][1] and old_hash.net(old.cells[n][1]["CLK"]) == clock_key
-                       and n in layout.cells)
-        if not group:
-            fail(f"no released flop shares the clock of {name}")
-        flops.append((name, twin, connections, group))
+    # copy what has no equal in the released netlist, from the changed inputs back
+    # A released net is taken over only where its layout net is proved equal to it, because repair may have
+    # rewired a gate that kept its name, and such references are proved on a miter of the two netlists.
+    for attempt in range(1, 7):
+        new_cells = {}
+        new_nets = {}
+        reused = {}
+        mapping = {}
+        reconnect, flops = build_patch(new_cells, new_nets, reused, mapping)
+        references = {}
+        for new_net, (found, target) in reused.items():
+            if target[0] == "pin":
+                references[found] = layout.cells[target[1]][1][target[2]]
+            elif target[0] == "net":
+                references[found] = target[1]
+        pending = [(old_net, layout_net_name) for old_net, layout_net_name in sorted(references.items())
+                   if old_net not in layout_proved]
+        if pending:
+            miter = os.path.join(os.path.dirname(os.path.abspath(args.tcl)), f"layout_{attempt}")
+            write_miter(miter + ".blif", (old, layout), functions, pending)
+            proved_pairs = prove_miter(miter + ".blif", miter)
+            for index, (old_net, _) in enumerate(pending):
+                if f"differ_{index}" in proved_pairs:
+                    layout_proved.add(old_net)
+                else:
+                    unusable.add(old_net)
+        failed = [old_net for old_net, _ in pending if old_net in unusable]
+        log(f"round {attempt}: {len(references)} released nets taken over, {len(pending) - len(failed)} newly proved "
+            f"equal in the layout, {len(failed)} not")
+        if not failed:
+            break
+    else:
+        fail("the released nets that the patch takes over could not all be proved in six rounds")
+    reused = {new_net: target for new_net, (found, target) in reused.items()}
 
     # sweep what only the replaced cones read
     replaced = {(name, pin) for name, pin, _ in reconnect}

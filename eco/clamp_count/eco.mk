@@ -93,6 +93,15 @@ $(ECO_FINAL) &: $(call content,$(PHYSICAL_FLOW)/eco.tcl $(TIMING_INPUTS) $(PHYSI
 	  echo "## closure on the ECO's extraction (flow/eco.tcl)"; cat $(ECO_FINAL_DIR)/reports/eco.rpt; \
 	} > $(ECO_FINAL_DIR)/reports/eco_$(ECO_NAME).rpt
 
+# prove every register input and output of the ECO layout equal to the patched netlist
+$(ECO_DIR)/prove/passed: $(call content,eco/prove_layout.py eco/cone_patch.py $(ECO_SYNTH_NETLIST) \
+		$(ECO_FINAL_DIR)/$(DESIGN_TOP).v)
+	@rm -f $@
+	$(PYTHON) eco/prove_layout.py --synth $(ECO_SYNTH_NETLIST) --layout $(ECO_FINAL_DIR)/$(DESIGN_TOP).v \
+		--lef $(ECO_LEF) --liberty $(SS_LIBERTY) --work $(ECO_DIR)/prove --inserted 'scan_out*' \
+		2>&1 | tee $(ECO_DIR)/prove/prove_layout.log
+	@touch $@
+
 $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds: $(call content,$(PHYSICAL_FLOW)/gds.py $(PHYSICAL_FLOW)/layout_data.py \
 		$(FINISH_SETTINGS) $(ECO_FINAL_DIR)/$(DESIGN_TOP).def)
 	$(PYTHON_EXE) $(PHYSICAL_FLOW)/gds.py --def $(ECO_FINAL_DIR)/$(DESIGN_TOP).def --platform $(ASAP7_DIR) \
@@ -105,7 +114,7 @@ eco-clamp-count-synth: $(ECO_SYNTH_NETLIST)
 eco-clamp-count-patch: $(ECO_PATCH_DIR)/edits.tcl
 	@grep -v '^  ' $(ECO_PATCH_DIR)/cones.rpt
 
-eco-clamp-count: $(ECO_FINAL) $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds
+eco-clamp-count: $(ECO_FINAL) $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds $(ECO_DIR)/prove/passed
 	@grep -v '^  \|^rerouted\|^added: \|^#' $(ECO_FINAL_DIR)/reports/eco_$(ECO_NAME).rpt
 
 # the project's own checks on the ECO layout, through the release's targets with the ECO's folders
@@ -143,7 +152,8 @@ eco-clamp-count-checks: $(ECO_FINAL) $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds $(ECO_SY
 ECO_SIGNOFF_FLAGS ?=
 .PHONY: eco-clamp-count-signoff
 
-eco-clamp-count-signoff: $(ECO_FINAL) $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds $(ECO_SYNTH_NETLIST) $(ECO_SRC)/applied
+eco-clamp-count-signoff: $(ECO_FINAL) $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds $(ECO_DIR)/prove/passed $(ECO_SYNTH_NETLIST) \
+		$(ECO_SRC)/applied
 	$(MAKE) --no-print-directory eco-clamp-count-views
 	@status=0; \
 	signoff run signoff/coua_eqa_clamp_count.toml -j 8 $(ECO_SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff || status=1; \
