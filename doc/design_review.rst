@@ -121,3 +121,86 @@ and the test or run that covers it. Bench runs are named by their plusargs
 Every bench run named above passes on the RTL of run 012, and run 012 (``runs/``)
 passes sign-off's timing, crossings and the project's skew, insertion and reset
 checks.
+
+Release 1.1: ``CLAMP_COUNT``
+----------------------------
+
+The change for release 1.1 (a read-only ``CLAMP_COUNT`` delivered as an ECO on the
+released layout) was reviewed the same way, against the requirements and the change
+alone, with the patched RTL simulated in the reviewers' own benches and the released
+database timed for the paths that the change adds. The new register logic held in
+every worked case: values at and one past the clamp, ``clamp`` 0 and 511, the pinned
+taps, all 34 taps limited, back-to-back updates, reads on the edge the count is
+written, each reset in every state, ``CTRL.enable`` polling and a mid-iteration
+``UPDATE.clamp`` write. The rows below are what failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Adding ``0x0038`` to the write decode changes ``write_ok``, so a write of
+       ``0x1F5A`` to ``0x0038`` answers OKAY and loads ``coef_index``,
+       ``coef_value`` and ``peak_value`` (14, 858 and 31 where release 1.0 kept 2, 5
+       and 0). A patch listing only the read-data registers leaves the layout
+       answering SLVERR and fails equivalence on 22 registers.
+     - high
+     - The ECO takes its changed registers from the netlists, not from the change's
+       description: every register input whose cone can't be proved equal is
+       replaced. It finds exactly 29 such inputs plus the 12 new flops.
+     - ``build/eco/clamp_count/patch/cones.rpt``; sign-off ``equiv`` of the ECO
+       layout against the resynthesized netlist; bench test ``regs`` (write to
+       ``0x0038``)
+   * - E2
+     - Simulation signatures alone called 3,698 register inputs equal and missed
+       ``cfg_rdata[0]`` and ``cfg_rdata[1]``, whose change needs ``0x0038`` on
+       ``cfg_araddr`` and an idle engine together. Structure alone called 3,727
+       inputs changed, about 12,500 cells of patch.
+     - high
+     - Structural differences are proved on a miter, and simulation with biased
+       values must agree with the proof.
+     - ``eco/cone_patch.py`` (fails when simulation shows a difference that the proof
+       calls equal); sign-off ``equiv``
+   * - E3
+     - The bench and model were unchanged, so ``test=regs`` failed on ``0x0038``
+       (expected SLVERR) and no check read the count.
+     - high
+     - The testbench and model patches add the count to the scoreboard and three
+       tests.
+     - bench tests ``clamp_count``, ``clamp_count_rx_reset``,
+       ``clamp_count_core_reset``; sign-off ``bench``, ``coverage``, ``mutants``
+   * - E4
+     - The first sign-off configuration had no ``[frozen]`` table and none of the
+       release's crossing, latch and scan entries, so structure and crossings
+       failed and the kept pins and clock trees could not be shown.
+     - medium
+     - The configuration carries the release's entries and a ``[frozen]`` table from
+       the release 1.0 layout, with the swept cells and the new flops as the only
+       exceptions.
+     - sign-off ``frozen`` of ``signoff/coua_eqa_clamp_count.toml``
+   * - E5
+     - The documents were silent on ``CLAMP_COUNT``, and release 1.0 and 1.1 could
+       not be told apart, because both answer SLVERR at ``0x0038`` while busy.
+     - medium
+     - ``interface.rst`` gives the register, its busy rule, its resets and the probe
+       (an OKAY read at ``0x0038`` while idle means release 1.1).
+     - bench test ``regs``; ``doc/interface.rst``
+   * - E6
+     - The count is written one edge before ``STATUS.state`` moves from 3 to 4, not on
+       that edge, and a read returns OKAY with 0 before the first update.
+     - low
+     - The documents give the edge and the meaning of 0 as they are.
+     - bench test ``clamp_count`` (read on the write edge and the next cfg edge)
+   * - E7
+     - Twelve new sinks on one clock leaf would raise its load by about 40%, where the
+       worst FF hold margin is 6.5 ps.
+     - low
+     - At most four new sinks go on a leaf, so they spread over five leaves.
+     - ``build/eco/clamp_count/edit/reports/functional_eco.rpt``; sign-off hold at
+       FF
+

@@ -380,6 +380,11 @@ Addresses are byte addresses of 32-bit registers.
      - RW
      - ``0x00001000``
      - [0] ``ctle_enable``, [12:8] ``peak`` (reads the code on ``afe_ctle_peak``)
+   * - ``0x0038``
+     - ``CLAMP_COUNT``
+     - RO
+     - 0
+     - [5:0] adapted taps that the clamp limited in the last update (release 1.1 on)
    * - ``0x0040``
      - ``HF_ENERGY``
      - RO
@@ -418,6 +423,21 @@ Addresses are byte addresses of 32-bit registers.
 
 The ``state`` field reads 0 idle, 1 waiting for a capture, 2 correlating, 3 updating,
 4 committing.
+
+``CLAMP_COUNT`` exists from release 1.1. Release 1.0 answers SLVERR at ``0x0038``, so
+firmware that serves both reads it once while ``STATUS.busy`` is 0: OKAY means release
+1.1 or later. The register counts the 34 adapted taps (every tap but 3 and 4) whose
+value after the step and the leak lay outside -``clamp`` to +``clamp`` before the clamp
+was applied, with ``clamp`` the iteration's shadowed copy of ``UPDATE.clamp``. A value
+equal to +``clamp`` or -``clamp`` is not counted. For example, with ``clamp`` 100, taps
+at 101, -101 and 100 after the leak give a count of 2.
+
+The count is written once in each iteration, on the ``clk_core`` edge on which the last
+tap's update completes, one edge before ``STATUS.state`` moves from 3 to 4. The engine
+is busy then and stays busy through the commit, so a read that returns OKAY always
+returns the count of one complete update, or 0 if no update has completed since the
+core reset. Check ``ITERATIONS`` or ``IRQ_STATUS.iteration_done`` to tell the two
+apart. ``COMMAND.commit``, ``COEF`` writes and snapshot readback leave it unchanged.
 
 Adaptation sequence
 ~~~~~~~~~~~~~~~~~~~
@@ -459,8 +479,8 @@ Requests on one resource
    * - ``CTRL.hold`` cleared, or ``COMMAND.start`` written, while a ``SNAPSHOT`` read
        is in progress
      - The next capture is armed only after that read has returned its data.
-   * - ``CORR``, ``HF_ENERGY``, ``LF_ENERGY``, ``LEVEL_SUM`` or ``LEVEL_COUNT`` read
-       while ``STATUS.busy`` is 1
+   * - ``CORR``, ``HF_ENERGY``, ``LF_ENERGY``, ``LEVEL_SUM``, ``LEVEL_COUNT`` or
+       ``CLAMP_COUNT`` read while ``STATUS.busy`` is 1
      - SLVERR. Results are read between iterations, usually with ``CTRL.hold`` set.
    * - ``COEF`` write while ``busy`` is 1
      - SLVERR, and the working bank is unchanged. Reads are always served and return
@@ -489,6 +509,12 @@ Requests on one resource
    * - ``rx_rst_n`` asserted during a commit
      - ``dsp_coef`` clears. When the rx side leaves reset it loads the complete
        commit bank if the request is still high, and acknowledges.
+   * - ``core_rst_n`` asserted in an iteration before its update has completed
+     - The iteration is abandoned and ``CLAMP_COUNT`` reads 0, its reset value, until
+       the next update completes.
+   * - ``rx_rst_n`` asserted while an iteration waits for its capture
+     - ``CLAMP_COUNT`` keeps the previous iteration's count. The iteration continues
+       once the rx logic leaves reset, and its update writes the new count.
    * - ``core_rst_n`` asserted on the cycle ``arm`` falls after ``done``, or during a
        commit
      - The next iteration after reset arms only once the old ``done`` or acknowledge

@@ -122,6 +122,12 @@ the copies made when the capture was armed.
 For example, c = +1 with ``leak`` 2 and no step gives 0, not -1, and c = -510 with
 ``step`` 4, C[k] > 0 and ``clamp`` 511 gives -511 rather than wrapping in 10 bits.
 
+From release 1.1, a 6-bit tally counts the adapted taps whose value after step 2 lies
+outside the clamp range, using the same two comparisons that select the clamped value.
+It is cleared when the update starts, and the last tap's result loads it into
+``CLAMP_COUNT`` on the edge that ends the update. Taps 3 and 4 pass through the
+pipeline but are never counted.
+
 Commit
 ------
 
@@ -335,3 +341,37 @@ same width. A closure ECO on the routed layout repairs what remains of setup, ho
 slew and capacitance, with routed cells locked, and changes nothing when every scene
 is met. LVT is the main threshold, and SLVT is kept under 25% of the
 cells.
+
+Releases and ECOs
+-----------------
+
+Release 1.0 is the routed layout that ``make final`` builds from the frozen RTL, and
+its scripts and settings stay as they are. A later change is made as an ECO on that
+database. Its RTL, testbench and model changes are patches in ``eco/NAME/``, which make
+applies to a copy under ``build/eco/NAME/src``, and it has a sign-off configuration of
+its own with the same limits.
+
+The ECO stage synthesizes the patched RTL with the release's script and settings and
+compares the two netlists register by register. A register input whose cone differs
+in structure is proved equal on a miter of both cones, with registers, macros and
+ports as shared inputs. Only the inputs that the proof can't close are taken as
+changed, together with the new registers, and bit-parallel simulation on random and
+biased values must agree, so a register that simulation shows to differ can never
+pass as equal. Each changed cone is copied into the released database gate by gate,
+taking over every released net that is equal in structure or proved equal on a
+second miter. Gates that only the replaced cones read are swept.
+
+New cells are placed at the centroid of their placed neighbours and legalized with
+every released cell locked. Each new flop joins the clock leaf of the nearest released
+flop of its own clock and edge, at most four new sinks on a leaf, and follows that
+flop in its scan chain, so no lockup latch is needed and the chain lengths stay within
+10%. Repair then works on the patch alone, with released cells and nets marked
+dont-touch, on global routes in both modes at SS, TT and FF. After the incremental
+route, every net that the patch left alone gets its released wires back, except
+where the router had to move them, which a routing check decides. The release's
+closure ECO then times the result on its own extraction and repairs what is left.
+
+Release 1.1 adds ``CLAMP_COUNT`` at ``0x0038`` as such an ECO (``eco/clamp_count``).
+The patch changes the read path of the register file, the write decode that now
+accepts ``0x0038``, and the tap update's tally, 41 registers in all.
+
