@@ -17,3 +17,21 @@ coua_eqa,setup_slack_ns,0.063177
 coua_eqa,synth_cells,42481
 coua_eqa,timed_endpoints,41547
 coua_eqa,wire_length_um,371635
+coua_eqa_clamp_count,bench_commit_edges_max,3
+coua_eqa_clamp_count,bench_cycles,133
+coua_eqa_clamp_count,bench_iterations,16
+coua_eqa_clamp_count,bench_snapshot_cycles,133
+coua_eqa_clamp_count,bench_trigger_to_row0_cycles,1
+coua_eqa_clamp_count,cell_area_um2,7744.53
+coua_eqa_clamp_count,core_area_um2,18374.4
+coua_eqa_clamp_count,die_area_um2,18790.8
+coua_eqa_clamp_count,excepted_endpoints,818
+coua_eqa_clamp_count,exceptions,30
+coua_eqa_clamp_count,hold_slack_ns,0.005852
+coua_eqa_clamp_count,max_delays_ns,1.2411
+coua_eqa_clamp_count,period_ns,0.9411
+coua_eqa_clamp_count,power_mw,88.8848
+coua_eqa_clamp_count,setup_slack_ns,0.061058
+coua_eqa_clamp_count,synth_cells,42545
+coua_eqa_clamp_count,timed_endpoints,41595
+coua_eqa_clamp_count,wire_length_um,378072
