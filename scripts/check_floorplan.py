@@ -146,8 +146,14 @@ def check_utilization(report, design, core, netlist, sizes, settings, macro_area
     report.result("starting utilization", abs(start - target) <= tolerance,
                   f"{start:.2f}% from {area:.1f} um2 of cells with scan and {macros} macros, "
                   f"target {target}% within {tolerance} point")
+    # Row fill of a finished layout is left out, so the figure is the same before and after fill.
+    fillers = settings.get("finish_fillers", [])
+    if isinstance(fillers, str):
+        fillers = fillers.split()
     placed = 0.0
     for component in design.components.values():
+        if component["master"] in fillers:
+            continue
         width, height, _ = sizes[component["master"]]
         placed += width * height
     limit = settings["place_max_utilization"]
