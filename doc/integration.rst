@@ -7,6 +7,20 @@ balance your clocks and budgets against, and what you must provide when you plac
 in the receive lane. Unless a figure names another run, it comes from run 012, recorded
 in ``runs/006_closure_signoff.rst``.
 
+Release 1.1
+-----------
+
+Release 1.1 changes only the register file's read and write decode and the tap
+update's tally, as an ECO on the release 1.0 database. Its outline, pins, pin order,
+macro places and clock trees are those of release 1.0, so a floorplan and a clock plan
+made for release 1.0 stand. Take its views from ``build/eco/clamp_count/handoff``
+(``make eco-clamp-count-views``), which holds the same files as the folder described
+below. Its timing models differ from release 1.0's by the ECO's repair only: the
+model check (run 016) found the largest difference against flat timing to be 0.90 ps.
+Firmware reads ``CLAMP_COUNT`` at ``0x0038`` and tells the releases apart by it, as
+``interface.rst`` describes. The figures in the rest of this note are release 1.0's;
+run 016 changed none of the clock figures by more than 1 ps.
+
 Hand-off views
 --------------
 

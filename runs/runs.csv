@@ -15,3 +15,6 @@ run,commit,lanes,stage,wns_clk_core_ns,wns_clk_rx_ns,wns_clk_cfg_ns,tns_ns,hold_
 011,2658da0,64,sign-off,0.062,,,0.000,0.0067,22,0,49972,7768,tap walk stops at the last tap; ECO added 367 hold cells; SIGNOFF PASS with --record; shift insertion 342 ps
 012,86d9a44,64,sign-off,0.063,,,0.000,0.0058,11,0,49481,7732,run of record at the fixed outline; SIGNOFF PASS with --record; 2830 hold buffers (2.57%)
 013,a0fae5b,64,sign-off,0.063,,,0.000,0.0058,11,0,49481,7732,release 1.0 with --release; SIGNOFF PASS with the record judged and all five faults caught
+014,c62de3d,64,ECO sign-off,,,,,,,,49563,,CLAMP_COUNT ECO on release 1.0 from the working tree before c62de3d; failed parasitics (43 nets on the new flops' unescaped names); port_buffers (cfg_araddr[3]); equiv and gatesim (cfg_rdata[3])
+015,c62de3d,64,ECO sign-off,,,,,,,0,49564,,flops named escaped and a port given its own buffer; failed equiv and gatesim on cfg_rdata[3] (a released gate rewired by repair); stopped before faults and record
+016,880e037,64,ECO sign-off,0.061,,,0.000,0.0059,,0,49565,7744,release 1.1 with --record; SIGNOFF PASS; 258 cells added; 174 removed; 0 moved; 1163 nets rerouted
