@@ -97,6 +97,7 @@ $(ECO_FINAL) &: $(call content,$(PHYSICAL_FLOW)/eco.tcl $(TIMING_INPUTS) $(PHYSI
 $(ECO_DIR)/prove/passed: $(call content,eco/prove_layout.py eco/cone_patch.py $(ECO_SYNTH_NETLIST) \
 		$(ECO_FINAL_DIR)/$(DESIGN_TOP).v)
 	@rm -f $@
+	@mkdir -p $(ECO_DIR)/prove
 	$(PYTHON) eco/prove_layout.py --synth $(ECO_SYNTH_NETLIST) --layout $(ECO_FINAL_DIR)/$(DESIGN_TOP).v \
 		--lef $(ECO_LEF) --liberty $(SS_LIBERTY) --work $(ECO_DIR)/prove --inserted 'scan_out*' \
 		2>&1 | tee $(ECO_DIR)/prove/prove_layout.log
