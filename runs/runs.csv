@@ -18,3 +18,5 @@ run,commit,lanes,stage,wns_clk_core_ns,wns_clk_rx_ns,wns_clk_cfg_ns,tns_ns,hold_
 014,c62de3d,64,ECO sign-off,,,,,,,,49563,,CLAMP_COUNT ECO on release 1.0 from the working tree before c62de3d; failed parasitics (43 nets on the new flops' unescaped names); port_buffers (cfg_araddr[3]); equiv and gatesim (cfg_rdata[3])
 015,c62de3d,64,ECO sign-off,,,,,,,0,49564,,flops named escaped and a port given its own buffer; failed equiv and gatesim on cfg_rdata[3] (a released gate rewired by repair); stopped before faults and record
 016,880e037,64,ECO sign-off,0.061,,,0.000,0.0059,,0,49565,7744,release 1.1 with --record; SIGNOFF PASS; 258 cells added; 174 removed; 0 moved; 1163 nets rerouted
+017,4717f96,64,sign-off,0.063,,,0.000,0.0058,11,0,49481,7732,clean checkout; release 1.0 with --release: SIGNOFF PASS; record and six faults judged; own checks PASS; the ECO stage then stopped on a missing log folder after its proof passed
+018,e7b3717,64,ECO sign-off,0.061,,,0.000,0.0059,,0,49565,7744,run 017's checkout with e7b3717 pulled; release 1.1 with --release: SIGNOFF PASS; record judged; goals met; three faults caught; own checks PASS

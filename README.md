@@ -15,47 +15,80 @@ The left picture (`make final`, `flow/layout_picture.tcl`) shows the macros, the
 placed cells and the power straps of run 012; the right one (`flow/routed_picture.tcl`)
 adds the signal wiring.
 
-**Status: signed off, release 1.0.** Run 013, a clean checkout of commit `a0fae5b`
-(tag `v1.0`) built by `make signoff SIGNOFF_FLAGS=--release`, ended in `SIGNOFF PASS
-coua_eqa: 32 passed; not applicable: antenna, levels`, in both modes at every corner,
-at the outline fixed at RTL freeze, and every one of the project's own checks passed.
-The RTL was frozen at commit `701d9df`; two changes followed, each with a failing run
-as its reason (the tap walk stops at the last tap, and the capture write-latency
-assertion waits until the rx domain has been reset). Known weaknesses are listed at
-the end.
+**Status: signed off, release 1.1.** Release 1.1 adds the read-only register
+`CLAMP_COUNT` (`0x0038`) as a functional ECO on release 1.0's routed database, at
+the same outline, pins, pin order, placement and clock trees. Run 017 built both
+releases from a clean checkout of commit `4717f96`: release 1.0 ended in `SIGNOFF PASS
+coua_eqa: 32 passed; not applicable: antenna, levels` with the release bars, as in run
+013, and its own checks passed. The ECO stage then stopped on a missing log folder
+after its proof had passed; with that fixed in commit `e7b3717` (tag `v1.1`), run 018
+went on in the same checkout and gave `SIGNOFF PASS coua_eqa_clamp_count: 32
+passed; not applicable: antenna, levels` for release 1.1 with the release bars, the record judged and its goals met,
+and every own check passed on the ECO layout.
+Release 1.0 is unchanged: its RTL, constraints, flow scripts and settings still
+rebuild the same database, and `make signoff` signs it off first. Known weaknesses are
+listed at the end.
 
 ## Targets and results
 
-Figures come from run 012 (commit `86d9a44`, which wrote `runs/signoff.csv`), from
-sign-off's report and the project's own checks, and run 013 reproduced every one of
-them; [runs/](runs/) has the records, and the figures of run 008, the first
-signed-off run, are given for comparison.
+Figures of release 1.1 come from run 016 (commit `880e037`, which wrote its rows of
+`runs/signoff.csv`), from sign-off's report and the project's own checks on the ECO
+layout; figures of release 1.0 come from run 012, which run 013 reproduced.
+[runs/](runs/) has the records.
 
-| Target | Limit | Run 012 | Run 008 | By |
+| Target | Limit | Release 1.1, run 016 | Release 1.0, run 012 | By |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, `func` | slack >= 0 | +63.2 ps (`clk_core`) | +53.7 ps | sign-off |
-| Hold at SS / FF, `func` and `shift` | slack >= 0 | +20.7 / +5.8 ps | +24.5 / +6.8 ps | sign-off |
-| Hold at TT, `func` and `shift` | slack >= 0 | +12.0 ps | +12.9 ps | `scripts/hold_tt.tcl` |
-| Skew, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 80 ps | 36.7 / 26.1 / 9.5 ps | 33.5 / 24.1 / 4.1 ps | `scripts/clock_report.tcl` |
-| Skew over all flops in `shift` (SS) | 80 ps | 40.9 ps | 33.5 ps | `scripts/clock_report.tcl` |
-| Insertion, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 350 / 350 / 420 ps | 272 / 259 / 244 ps | 239 / 258 / 240 ps | `scripts/clock_report.tcl` |
-| Insertion of `scan_clk` in `shift` (SS) | 350 ps | 328 ps | 302 ps | `scripts/clock_report.tcl` |
-| Hold buffers, routed database | 8% of cell area | 2.57% (2,830 cells, 198.3 um2) | 4.88% | `scripts/hold_buffers.tcl` |
-| SLVT cells | 25% | 0.11% | 0.14% | `scripts/vt_share.py` |
-| Starting utilization | 54% | 53.9% (58.1% routed) | 53.9% | `scripts/check_floorplan.py` |
+| Setup at SS, 5% OCV, `func` | slack >= 0 | +61.1 ps (`clk_core`) | +63.2 ps | sign-off |
+| Hold at SS / FF, `func` and `shift` | slack >= 0 | +20.7 / +5.9 ps | +20.7 / +5.8 ps | sign-off |
+| Hold at TT, `func` and `shift` | slack >= 0 | +11.9 ps | +12.0 ps | `scripts/hold_tt.tcl` |
+| Skew, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 80 ps | 36.7 / 26.3 / 9.5 ps | 36.7 / 26.1 / 9.5 ps | `scripts/clock_report.tcl` |
+| Skew over all flops in `shift` (SS) | 80 ps | 40.8 ps | 40.9 ps | `scripts/clock_report.tcl` |
+| Insertion, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 350 / 350 / 420 ps | 272 / 260 / 245 ps | 272 / 259 / 244 ps | `scripts/clock_report.tcl` |
+| Insertion of `scan_clk` in `shift` (SS) | 350 ps | 328 ps | 328 ps | `scripts/clock_report.tcl` |
+| Hold buffers, routed database | 8% of cell area | 2.56% (2,823 cells, 197.9 um2) | 2.57% (2,830 cells, 198.3 um2) | `scripts/hold_buffers.tcl` |
+| SLVT cells | 25% | 0.11% | 0.11% | `scripts/vt_share.py` |
+| Starting utilization | 54% | 53.95% (58.2% placed) | 53.9% (58.1% placed) | `scripts/check_floorplan.py` |
 | Outline, die area | 2:1, 18,790 to 18,791 um2 | 96.93 x 193.86 um, 18,790.8 um2 | the same | sign-off goal, `scripts/check_floorplan.py` |
 | Routing layers | M1 to M7 | M1 to M7, 0 router violations, 0 DRC | the same | sign-off |
-| Static IR drop per rail, 2.0 mW per macro | 3% | 0.94% VDD, 1.06% VSS | 1.0% | sign-off |
-| Scan chains, lengths within 10% | 8 | 8 of 1,221 to 1,222 flops | the same | `scripts/check_floorplan.py`, `make scan-shift` |
+| Static IR drop per rail, 2.0 mW per macro | 3% | 0.94% VDD, 1.06% VSS | the same | sign-off |
+| Scan chains, lengths within 10% | 8 | 8 of 1,221 to 1,228 flops | 8 of 1,221 to 1,222 | `scripts/check_floorplan.py`, `make scan-shift` |
 | Port to SRAM write | 3 `clk_rx` cycles | 2 edges (by structure, asserted in RTL) | the same | `rtl/capture.sv` assertion |
 | Commit to FFE port | 5 `clk_rx` cycles | 3 edges in simulation, 4 at most with metastability | the same | bench `test=latency` |
 | Snapshot correlation | 144 core cycles | 133 cycles | 133 cycles | sign-off goal, bench `test=workload` |
-| Size | about 50,000 instances | 49,481 placed cells, 42,481 synthesized | 50,249, 42,441 | sign-off |
-| Coverage, lines / branches | 90% | 98.5% / 97.3% | 98.5% / 97.2% | sign-off |
+| Size | about 50,000 instances | 49,565 placed cells, 42,545 synthesized | 49,481, 42,481 | sign-off |
+| Coverage, lines / branches | 90% | 98.8% / 97.7% | 98.5% / 97.3% | sign-off |
 | Mutants caught, all / control | 85% / 70% | 100% / 85% | 100% / 85% | sign-off |
+| ECO: cells added / removed / moved | 287 / 174 / 0 (goals set from the cones) | 258 / 174 / 0 | | sign-off goals |
+| ECO: nets rerouted | 1,357 (goal set from the cones) | 1,163 | | sign-off goal |
 
-Power on the workload is 88.8 mW at TT, of which 72.5 mW is the SRAMs'. The SRAM view is
+Power on the workload is 88.9 mW at TT in release 1.1 (88.8 mW in 1.0), of which 72.5 mW is the SRAMs'. The SRAM view is
 the kit's typical-only abstract, so SRAM timing, power and the IR drop are estimates.
+
+## Release 1.1
+
+Release 1.1 adds `CLAMP_COUNT` at `0x0038`: the number of adapted taps that the clamp
+limited in the last update, read-only, with SLVERR while the engine is busy
+([doc/interface.rst](doc/interface.rst)). It is made as an ECO on release 1.0's final
+database, as the specification's section on releases and ECOs describes. The RTL,
+testbench and model changes are patches in `eco/clamp_count/`, applied to a copy
+under `build/eco/clamp_count/src`. `make eco-clamp-count` synthesizes the patched
+copy with the release's settings, proves all but 29 changed register inputs equal on
+a miter, copies those cones and the 12 new flops into the database (235 gates), sweeps
+174 dead gates, places the patch with every released cell locked, hangs each new flop
+on a clock leaf beside a scan neighbour, repairs the patch alone, routes it
+incrementally and gives untouched nets their released wires back. It then proves the
+whole ECO layout equal to the patched netlist. `signoff/coua_eqa_clamp_count.toml`
+signs it off with the same limits, a `[frozen]` table from release 1.0's layout, and
+goals on the frozen figures. Runs 017 and 018 signed both releases off from a clean
+checkout with the release bars ([runs/009_release_1_1.rst](runs/009_release_1_1.rst)).
+[runs/008_eco_clamp_count.rst](runs/008_eco_clamp_count.rst) has the runs and a
+before-and-after table.
+
+The hand-off constraints were also mended in this release: the stand-alone `shift`
+constraints now time every port path in a plain OpenSTA session at every corner, and
+`make check-handoff-sdc` fails on any port path that is unconstrained or unclocked.
+`make eco-clamp-count-views` builds release 1.1's hand-off folder in
+`build/eco/clamp_count/handoff`.
 
 ## Release 1.0
 
@@ -98,7 +131,10 @@ to a scratch folder if you want the products outside the checkout.
 | `make equiv` | equivalence of the last netlist with the RTL |
 | `make own-checks` | the project's own checks on the final layout |
 | `make ci` | the test command: what CI runs (see below) |
-| `make signoff` | the whole flow from a clean build, sign-off and the project's own checks |
+| `make eco-clamp-count` | release 1.1: the CLAMP_COUNT ECO on the release 1.0 database, with its report |
+| `make eco-clamp-count-views` | release 1.1's hand-off folder `build/eco/clamp_count/handoff` |
+| `make eco-clamp-count-signoff` | release 1.1's sign-off and the project's own checks on its layout |
+| `make signoff` | the whole flow from a clean build: release 1.0's sign-off and own checks, then release 1.1's |
 
 `make ci` runs the model tests, `signoff run signoff/coua_eqa.toml --only
 lock,design,bench,mutants,coverage`, synthesis and the flow through placement with a
@@ -106,9 +142,11 @@ gate on unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, equivalence of the placed netlist, `signoff --early` on the
 placed DEF and the floorplan check, and ends with a count of passed and failed
 checks. From a fresh clone with an empty `HOME`, `.ci/run` took 619 s (8 passed, 0
-failed) on commit `1b06cf2` with nothing else running, and 697 s on commit `2658da0`
-beside a sign-off run. A whole `make
-signoff` takes about an hour: 15 minutes of flow, 30 of sign-off, and the own checks.
+failed) on commit `1b06cf2` with nothing else running, and 695 s (9 passed, with the
+ECO's bench) on commit `5bd4795` beside a layout run. A whole `make
+signoff` takes about two and a half hours: for each release about 15 minutes of flow,
+30 to 40 of sign-off and 15 of own checks. CI also applies the ECO's patches, runs
+the patched model's tests and the ECO's bench.
 
 ## Contents
 
@@ -121,7 +159,8 @@ signoff` takes about an hour: 15 minutes of flow, 30 of sign-off, and the own ch
 | `tb/` | self-checking testbench, its runs, range assertions and pending list |
 | `tests/` | cases generated by the model, the own check harnesses and the planted faults |
 | `constraints/` | SDC of `func` and `shift`, sign-off's input |
-| `flow/` | layout stages, ECO and views, and their settings |
+| `flow/` | layout stages, closure ECO and views, and their settings |
+| `eco/` | the functional ECO stage, and each ECO's patches, design file and make include |
 | `scripts/` | the project's own checks and analyses |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -157,9 +196,22 @@ signoff` takes about an hour: 15 minutes of flow, 30 of sign-off, and the own ch
   reading, which the hand-off constraints follow. On a rebuild of run 008's layout
   the port paths of the two readings differed by up to 2.9 ps at SS in `func`.
 - The hand-off constraints resolve each budget per corner through the Tcl variable
-  `timing_corner`. OpenSTA passes no rising edge through a clock gate whose `SE` is
-  held at 1, so it leaves the `shift` port paths untimed at SS, where the reference
-  register sits behind such a gate.
+  `timing_corner`, and in `shift` they release the held `SE` pins of the 11 clock
+  gates by case analysis, because OpenSTA otherwise passes no rising edge through
+  them. Chip integration must keep those lines.
+- The ECO finds its changed registers by proof: a register input whose cone the ABC
+  miter can't prove equal is taken as changed and copied, which is safe but can make a
+  patch larger than the change. Simulation on biased random values must agree, and
+  the proof of the whole ECO layout and sign-off's equivalence check confirm it.
+- Release 1.1's sign-off with the release bars (run 018) ran in run 017's clean
+  checkout after a one-line fix to the ECO's make include, not in a fresh clone of
+  `e7b3717`. Make rebuilt nothing before the proof, so the layout is run 017's.
+- The ECO's database is read back from its DEF after the wire splice, so it carries no
+  global-routing guides. A later closure ECO on it would route its changes globally
+  without them.
+- No make target runs the bench with the bound range assertions on release 1.1's
+  patched RTL. The twelve runs and six runs from random or all-ones starts passed on
+  it by hand with the same command line; `make bench-wrap` was not run on it.
 - The timing models keep the model writer's pessimism at the real 4 fF load, up to
   3.4 ps on the AXI read-address setup arcs, and leave out the clock-to-output derate
   and shift mode (see `doc/integration.rst`).
