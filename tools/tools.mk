@@ -16,7 +16,7 @@ SS_LIBERTY := $(foreach vt,LVT SLVT,\
 MACRO_LIBERTY := $(KIT_LIB)/fakeregfile_128x64.lib
 
 # RTL sources, one path a line in rtl/files.f
-RTL_LIST := rtl/files.f
+RTL_LIST ?= rtl/files.f
 RTL_SOURCES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST) 2>/dev/null)
 
 # Rewrite a stamp only when the hash of its inputs changes, so that stages follow content and not dates.
@@ -30,9 +30,10 @@ endef
 FORCE:
 .PHONY: FORCE
 
-# synthesis
+# synthesis, with the functional constraints of the design or grade built
+SYNTH_SDC ?= constraints/func.sdc
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
-SYNTH_INPUTS = $(RTL_LIST) $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl $(SS_LIBERTY) $(MACRO_LIBERTY)
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_SOURCES) $(SYNTH_SDC) tools/synth.tcl $(SS_LIBERTY) $(MACRO_LIBERTY)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call hash_stamp,$(SYNTH_INPUTS),lanes=$(LANES) threads=$(TOOL_THREADS) $(SYNTH_VERSION))
@@ -40,7 +41,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: LANES=$(LANES), log in $(SYNTH_DIR)/synth.log"
 	@rm -f $@
-	$(SYNTH_TOOL) tools/synth.tcl lanes=$(LANES) out=$(SYNTH_DIR) files=$(RTL_LIST) sdc=constraints/func.sdc \
+	$(SYNTH_TOOL) tools/synth.tcl lanes=$(LANES) out=$(SYNTH_DIR) files=$(RTL_LIST) sdc=$(SYNTH_SDC) \
 		threads=$(TOOL_THREADS) 'liberty=$(SS_LIBERTY)' macro=$(MACRO_LIBERTY) 2>&1 | tee $(SYNTH_DIR)/synth.log \
 		| { grep --line-buffered -E '^synth:|ERROR|FLOW-04[0-6]|OUT-0|SDC-00[2-6]' || true; }
 
