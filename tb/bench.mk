@@ -1,20 +1,27 @@
 # Bench with the select range checks
 
 BUILD ?= build
-BENCH_DIR := $(BUILD)/bench_checks
-BENCH_CORE_PERIOD := 0.9411
-BENCH_ONES_RUNS := "+verilator+rand+reset+1 +test=readback +seed=3" \
+
+# design under test, release 1.0 unless the caller names another
+# A patched release gives its own design file, whose bench files are the patched copies, and its own folder.
+BENCH_DESIGN ?= design.json
+BENCH_RTL_LIST ?= rtl/files.f
+BENCH_MODEL_LIST ?= sim/files.f
+BENCH_DIR ?= $(BUILD)/bench_checks
+BENCH_CORE_PERIOD ?= 0.9411
+BENCH_ONES_RUNS ?= "+verilator+rand+reset+1 +test=readback +seed=3" \
 	"+verilator+rand+reset+1 +test=rx_reset_capture,rx_reset_commit +seed=8" \
 	"+verilator+rand+reset+2 +verilator+seed+6 +test=regs +seed=2"
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
 BENCH_CHECKS := tb/coua_eqa_checks.sv
-BENCH_RTL = $(shell sed -e 's@//.*@@' rtl/files.f)
-BENCH_MODELS = $(shell cat sim/files.f)
+BENCH_RTL = $(shell sed -e 's@//.*@@' $(BENCH_RTL_LIST))
+BENCH_MODELS = $(shell cat $(BENCH_MODEL_LIST))
 
 .PHONY: bench-checks bench-ones bench-wrap
 
 # Sign-off refuses bind in its own bench, so the checks are bound in this build only.
-$(BENCH_DIR)/obj/bench: design.json rtl/files.f sim/files.f $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_CHECKS)
+$(BENCH_DIR)/obj/bench: $(BENCH_DESIGN) $(BENCH_RTL_LIST) $(BENCH_MODEL_LIST) $(BENCH_RTL) $(BENCH_MODELS) \
+		$(BENCH_FILES) $(BENCH_CHECKS)
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building with $(BENCH_CHECKS), log in $(BENCH_DIR)/build.log"
 	$(SIM_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -44,9 +51,9 @@ define bench_runs
 	exit $$status
 endef
 
-# Every run that design.json lists
+# Every run that the design file lists
 bench-checks: $(BENCH_DIR)/obj/bench
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	@python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' \
 		> $(BENCH_DIR)/runs.txt
 	$(call bench_runs,$(BENCH_DIR)/runs.txt,bench_checks)
 

@@ -146,6 +146,10 @@ eco-clamp-count-checks: $(ECO_FINAL) $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds $(ECO_SY
 		echo "eco-checks: $$target"; \
 		$(ECO_MAKE) $$target || { echo "eco-checks: $$target FAIL"; status=1; }; \
 	done; \
+	for target in bench-checks bench-ones; do \
+		echo "eco-checks: $$target"; \
+		$(MAKE) --no-print-directory eco-clamp-count-$$target || { echo "eco-checks: $$target FAIL"; status=1; }; \
+	done; \
 	if [ $$status -eq 0 ]; then echo "eco-checks: PASS"; else echo "eco-checks: FAIL"; fi; exit $$status
 
 # sign-off of release 1.1, then the project's own checks on its layout
@@ -170,3 +174,21 @@ eco-clamp-count-scan-shift:
 .PHONY: eco-clamp-count-check-handoff-sdc
 eco-clamp-count-check-handoff-sdc:
 	$(ECO_MAKE) check-handoff-sdc
+
+# the locked bench and its range checks on the patched RTL and bench, through the release's bench targets
+# The bench reads tests/cases from the checkout at run time, which no patch of the ECO changes.
+ECO_BENCH_DESIGN ?= eco/$(ECO_NAME)/design.json
+ECO_BENCH_RTL_LIST ?= $(ECO_RTL_LIST)
+ECO_BENCH_DIR ?= $(ECO_DIR)/bench_checks
+ECO_BENCH_MAKE = $(MAKE) --no-print-directory BENCH_DESIGN=$(ECO_BENCH_DESIGN) BENCH_RTL_LIST=$(ECO_BENCH_RTL_LIST)
+
+.PHONY: eco-clamp-count-bench-checks eco-clamp-count-bench-ones eco-clamp-count-bench-wrap
+
+eco-clamp-count-bench-checks: $(ECO_SRC)/applied
+	$(ECO_BENCH_MAKE) BENCH_DIR=$(ECO_BENCH_DIR) bench-checks
+
+eco-clamp-count-bench-ones: $(ECO_SRC)/applied
+	$(ECO_BENCH_MAKE) BENCH_DIR=$(ECO_BENCH_DIR) bench-ones
+
+eco-clamp-count-bench-wrap: $(ECO_SRC)/applied
+	$(ECO_BENCH_MAKE) BENCH_DIR=$(ECO_BENCH_DIR) bench-wrap
