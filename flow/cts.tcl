@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings/route.tcl
 source $flow_dir/settings/cts.tcl
 source $flow_dir/corners.tcl
+source $flow_dir/port_buffers.tcl
 set place_dir $::env(PLACE_DIR)
 set cts_dir $::env(CTS_DIR)
 set reports $cts_dir/reports
@@ -316,14 +317,34 @@ set_mode func
 estimate_parasitics -placement
 report_clock_latency -digits 1 > $reports/latency_before_repair.rpt
 
+# With port hold budgets that one delay cell just meets, buffer the ports before hold repair, so that the repair
+# counts the buffers' delay, and keep later repairs from taking them out again.
+if {[info exists cts_port_buffers_first] && $cts_port_buffers_first} {
+  set port_buffers [buffer_bare_ports $route_port_buffer early_port_]
+  set_dont_touch [get_cells early_port_buffer*]
+  puts "cts: $port_buffers ports given a buffer before hold repair"
+}
+
 # repair slew and load, then setup at SS, then hold at every corner in both modes
 # Setup repair keeps the logic and its pin order, so that the routed netlist stays provable against the RTL.
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
+
+# Size one delay cell for each register of the listed input ports before the general repair, which stacks the
+# largest cells there.
+if {[info exists cts_port_hold_ports]} {
+  set scenes [concat {*}[lmap mode $timing_modes {lmap corner $timing_corners {string cat ${mode}_ [string tolower $corner]}}]]
+  set added [add_port_hold_cells $cts_port_hold_ports $cts_port_hold_cells $cts_hold_margin $scenes -placement]
+  puts "cts: $added delay cells sized for the registers of [join $cts_port_hold_ports]"
+  mark_port_hold_nets $cts_port_hold_ports 1
+}
 set cells_before [llength [$block getInsts]]
 unset_dont_use $library_hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin
 set_dont_use $library_hold_cells
+if {[info exists cts_port_hold_ports]} {
+  mark_port_hold_nets $cts_port_hold_ports 0
+}
 puts "cts: hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
 check_placement -verbose

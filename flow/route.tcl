@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings/route.tcl
 source $flow_dir/settings/cts.tcl
 source $flow_dir/corners.tcl
+source $flow_dir/port_buffers.tcl
 set route_dir $::env(ROUTE_DIR)
 set reports $route_dir/reports
 file mkdir $reports
@@ -106,31 +107,22 @@ if {$step eq "global"} {
   # repair setup at SS, then hold in both modes at every corner
   repair_design
   repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+  if {[info exists cts_port_hold_ports]} {
+    set scenes [concat {*}[lmap mode $timing_modes {lmap corner $timing_corners {string cat ${mode}_ [string tolower $corner]}}]]
+    set added [add_port_hold_cells $cts_port_hold_ports $cts_port_hold_cells $route_hold_margin $scenes -global_routing]
+    puts "route: $added delay cells added for the registers of [join $cts_port_hold_ports]"
+    mark_port_hold_nets $cts_port_hold_ports 1
+  }
   unset_dont_use $library_hold_cells
   repair_timing -hold -hold_margin $route_hold_margin
   set_dont_use $library_hold_cells
+  if {[info exists cts_port_hold_ports]} {
+    mark_port_hold_nets $cts_port_hold_ports 0
+  }
 
   # put a buffer between every port and what it meets but a buffer or inverter
   # This comes after the repairs, which would take such buffers out again.
-  set clock_ports [concat [lmap clock [all_clocks] {get_name [get_property $clock sources]}] [list $cts_scan_clock]]
-  set port_buffers 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
-      continue
-    }
-    set bare 0
-    foreach iterm [$net getITerms] {
-      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-        set bare 1
-      }
-    }
-    if {$bare} {
-      insert_buffer -net [$net getName] -buffer_cell $route_port_buffer \
-        -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
-      incr port_buffers
-    }
-  }
+  set port_buffers [buffer_bare_ports $route_port_buffer port_]
   puts "route: $port_buffers ports given a buffer"
 
   # legalize and route the changes

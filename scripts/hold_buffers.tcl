@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $microns / $microns}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold\d+$} [$inst getName]]} {
+  if {[regexp {^(hold|port_hold_)\d+$} [$inst getName]]} {
     lappend buffers [list $inst $area]
   }
 }
