@@ -35,6 +35,7 @@ include tb/bench.mk
 ifneq ($(wildcard flow/physical.mk),)
 include scripts/analysis.mk
 include eco/clamp_count/eco.mk
+include grade/1g25/grade.mk
 endif
 
 .PHONY: synth equiv clean
@@ -87,11 +88,35 @@ own-checks:
 	done; \
 	if [ $$status -eq 0 ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL"; fi; exit $$status
 
-# Release 1.0 first, then release 1.1, the CLAMP_COUNT ECO on its database (ECO_SIGNOFF_FLAGS for its sign-off).
-signoff:
-	$(MAKE) synth final views
+# Release 1.0, release 1.1 (the CLAMP_COUNT ECO on release 1.0's layout) and the 1.25 GHz grade, or those named
+# in SIGNOFF_DESIGNS. The two layouts of their own are built side by side first, then each design is signed off in
+# turn, followed by the project's own checks on its layout. ECO_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS pass flags
+# to the sign-off of release 1.1 and of the grade.
+SIGNOFF_DESIGNS ?= 1.0 1.1 1g25
+SIGNOFF_BUILDS := $(if $(filter 1.0 1.1,$(SIGNOFF_DESIGNS)),release-1.0-build) \
+	$(if $(filter 1g25,$(SIGNOFF_DESIGNS)),grade-1g25-build)
+.PHONY: release-1.0-build release-1.0-signoff
+
+release-1.0-build:
+	$(MAKE) --no-print-directory synth final views
+
+release-1.0-signoff: release-1.0-build
 	@status=0; \
 	signoff run signoff/coua_eqa.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coua_eqa || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-clamp-count-signoff || status=1; \
+	exit $$status
+
+signoff:
+	@for design in $(SIGNOFF_DESIGNS); do \
+		case $$design in 1.0|1.1|1g25) ;; *) echo "signoff: no design $$design, name 1.0, 1.1 or 1g25"; exit 1;; esac; \
+	done
+	$(MAKE) --no-print-directory -j 2 $(SIGNOFF_BUILDS)
+	@status=0; \
+	for design in $(SIGNOFF_DESIGNS); do \
+		case $$design in \
+			1.0) $(MAKE) --no-print-directory release-1.0-signoff || status=1;; \
+			1.1) $(MAKE) --no-print-directory eco-clamp-count-signoff || status=1;; \
+			1g25) $(MAKE) --no-print-directory grade-1g25-signoff || status=1;; \
+		esac; \
+	done; \
 	exit $$status
