@@ -110,5 +110,53 @@ release 1.1 from run 016:
 
 The worst ``func`` setup path at SS is the same in both releases,
 ``u_ctle_stats.level_delay_sum[0]`` to ``level_sum[19]``, whose cells the patch does not
-touch. Where its 2.1 ps went (a clock leaf or a rerouted neighbour's coupling) was not
-traced.
+touch.
+
+Where the 2.1 ps went
+---------------------
+
+The path was traced afterwards on the two layouts with ``scripts/compare_paths.tcl``
+and ``scripts/compare_paths.py``, once on each layout's own extraction and once on
+sign-off's SS extraction of run 017 and run 018. The second gave +62.71 ps and
++60.60 ps, the 2.11 ps that sign-off reported. The path runs through the same pins in
+both releases, none of its nets has new wires or loads, and the 12 new flops hang on
+other clock leaves (``clknet_leaf_25``, ``34``, ``36``, ``49`` and ``50`` of
+``clk_core``).
+
+Replacing the parasitics of groups of nets in one layout with the other's split the
+loss (the same split came out in both directions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Slack change, sign-off extraction
+   * - ``level_sum[0]`` to ``[5]`` outputs rewired by the ECO to the new read gates
+     - -1.55 ps
+   * - coupling from rerouted neighbours on the path's data nets
+     - -0.67 ps
+   * - coupling on the launch and capture clock nets
+     - +0.11 ps
+   * - total
+     - -2.11 ps
+
+The ECO moved the loads of the ``level_sum[0..5]`` QN nets (``_000233_`` to
+``_000238_``) from read gates beside the flops to new gates 6 to 10 um away. Those nets
+grew from 0.02 to 0.69 fF to 1.04 to 2.31 fF, and their rise slews by 15 to 28 ps.
+They are side inputs of the carry chain of the worst path (for example
+``_051981_/A`` and ``_051989_/B``), and a full adder's output slew follows its worst
+input arc, so carry stages ``_051977_`` to ``_051997_`` became slower although the
+path's own arcs did not change. How the 1.55 ps divides among the six nets was
+inferred from where they enter the chain, not tried net by net, and the 0.46 ps
+between these sessions' absolute slack and sign-off's was not examined.
+
+Bench checks on the patched RTL
+-------------------------------
+
+The locked bench with its bound range checks was run afterwards on release 1.1's
+patched RTL and patched bench (``make eco-clamp-count-bench-checks``,
+``eco-clamp-count-bench-ones``, now part of ``make eco-clamp-count-checks``, and
+``make eco-clamp-count-bench-wrap``). All twelve runs of the design file, the three runs
+from all ones and random values, and the ``ITERATIONS`` wrap run (19 min 54 s) passed.
+A copy of the RTL with the tap walk taken to 36 set off ``a_tap_index_bound`` and made
+each target fail. The other four range assertions were not seen to fire on 1.1.

@@ -21,7 +21,7 @@ the same outline, pins, pin order, placement and clock trees. Run 017 built both
 releases from a clean checkout of commit `4717f96`: release 1.0 ended in `SIGNOFF PASS
 coua_eqa: 32 passed; not applicable: antenna, levels` with the release bars, as in run
 013, and its own checks passed. The ECO stage then stopped on a missing log folder
-after its proof had passed; with that fixed in commit `e7b3717` (tag `v1.1`), run 018
+after its proof had passed; with that fixed in commit `e7b3717`, run 018
 went on in the same checkout and gave `SIGNOFF PASS coua_eqa_clamp_count: 32
 passed; not applicable: antenna, levels` for release 1.1 with the release bars, the record judged and its goals met,
 and every own check passed on the ECO layout.
@@ -92,7 +92,7 @@ constraints now time every port path in a plain OpenSTA session at every corner,
 
 ## Release 1.0
 
-Release 1.0 is commit `a0fae5b`, tagged `v1.0`, signed off by run 013
+Release 1.0 is commit `a0fae5b`, signed off by run 013
 ([runs/007_release.rst](runs/007_release.rst)) with the release bars of `signoff`:
 the record judged against run 012's figures, nothing open, and every planted fault,
 the slow one too, caught by its check. `make views` hands over, in `build/handoff`,
