@@ -20,7 +20,7 @@ HOLD_GROUPS_REPORT := $(FINAL_DIR)/reports/hold_buffer_groups
 
 # the constraints' derate, and the hold margin of the last repair
 HOLD_GROUPS_DERATE := 0.05
-HOLD_GROUPS_MARGIN = $(shell sed -n 's/^set route_hold_margin //p' $(PHYSICAL_FLOW)/settings/route.tcl)
+HOLD_GROUPS_MARGIN = $(shell sed -n 's/^set route_hold_margin //p' $(PHYSICAL_FLOW)/settings/route.tcl | tail -n 1)
 
 # one session a mode and corner, since several corners in one session mix the latency of a generated clock
 hold_groups_session = $(CHECK_ENV) CLOCK_MODE=$(1) CLOCK_CORNER=$(2) ANALYSIS_DIR=$(HOLD_GROUPS_DIR) \

@@ -27,6 +27,14 @@ def fail(message):
     sys.exit(1)
 
 
+def hold_number(name):
+    """Number of a hold buffer (holdN) or of a sized port delay cell (port_hold_N), None for any other cell."""
+    for prefix in ("hold", "port_hold_"):
+        if name.startswith(prefix) and name[len(prefix):].isdigit():
+            return int(name[len(prefix):])
+    return None
+
+
 def read_summary(path):
     values = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -97,8 +105,7 @@ def dsp_paths(path, derate):
             required = check["required_time"] * 1e12
         except (KeyError, IndexError, TypeError) as error:
             fail(f"{path}: a path to {check.get('endpoint')} lacks {error}")
-        chain = [point for point in source if point.get("instance", "").startswith("hold")
-                 and point["instance"][4:].isdigit()]
+        chain = [point for point in source if hold_number(point.get("instance", "")) is not None]
         chain_delay = chain[-1]["arrival"] * 1e12 - chain[0]["arrival"] * 1e12 if chain else 0.0
         buffers = len({point["instance"] for point in chain})
         nominal_skew = capture / (1 + derate) - reference / (1 - derate)
@@ -180,7 +187,7 @@ def main():
 
     # give each buffer its setting scene, endpoint group and clock pair
     buffers = []
-    for name in sorted(names, key=lambda text: int(text[4:])):
+    for name in sorted(names, key=lambda text: (text.startswith("port_"), hold_number(text))):
         label, row = setting_scene(name, scenes, tables)
         group = group_of(row)
         pair = "no timed path"
