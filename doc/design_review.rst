@@ -204,3 +204,54 @@ written, each reset in every state, ``CTRL.enable`` polling and a mid-iteration
      - ``build/eco/clamp_count/edit/reports/functional_eco.rpt``; sign-off hold at
        FF
 
+
+Release 1.2: speed grade 1.25 GHz
+---------------------------------
+
+The plan of the 1.25 GHz grade and its limits were reviewed once against the
+requirements, the plan and the release's records, for budgets and limits that were
+wrong or did not agree. The grade changes no RTL, so no change was reviewed for
+function, and the locked bench runs unchanged at the 800 ps core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix now in the specification
+     - Test or run
+   * - G1
+     - The gap was sized for ``clk_core`` alone (about 850 ps against 770 ps
+       usable). ``clk_cfg`` to ``clk_cfg`` paths lose 282.2 ps, AXI inputs 155.2 ps
+       after the 720 ps budget, and ``clk_core`` to ``clk_cfg`` paths have 745 ps, so
+       the release's worst ``clk_cfg`` path missed by about 7 ps.
+     - high
+     - The gap is given per path group, and the first step times release 1.1's
+       routed layout with the grade's constraints before choosing a fix.
+     - run 019 (worst slack, TNS and failing endpoints per class), run 020
+       (placement trial by class), the decision per class in
+       ``runs/010_speed_grade.rst``
+   * - G2
+     - The release's ``shift`` constraints bound the resets at 941.1 ps, so a grade
+       reading them fails the 800 ps limit, which holds in every mode.
+     - medium
+     - ``constraints/1g25/shift.sdc`` bounds the asynchronous resets at 800 ps, with
+       the reason in a comment.
+     - sign-off ``sdc`` and ``exceptions`` of ``signoff/coua_eqa_1g25.toml`` in
+       ``shift``
+   * - G3
+     - The DSP port hold need was taken at FF (14.8 ps), but ``shift`` at SS sets it
+       (27.1 ps). A chain sized to 15 ps at FF gives about 24.4 ps at SS, 2.7 ps short
+       on the worst register.
+     - medium
+     - Each DSP input port register gets one delay cell, sized to meet the margin in
+       every mode and corner, after the ports have their buffers.
+     - the grade's hold-buffer table (delivered delay against need at every corner
+       and mode); sign-off hold; ``make grade-1g25-check-hold-tt``
+   * - G4
+     - The limits scaled the SRAM power to 2.4 mW, but sign-off adds the planning
+       figure beside the Liberty power, which already rises with the read clock.
+     - low
+     - 2.0 mW per macro, as the specification gives it.
+     - sign-off ``ir`` of the grade
