@@ -317,12 +317,13 @@ set_mode func
 estimate_parasitics -placement
 report_clock_latency -digits 1 > $reports/latency_before_repair.rpt
 
-# With port hold budgets that one delay cell just meets, buffer the ports before hold repair, so that the repair
-# counts the buffers' delay, and keep later repairs from taking them out again.
+# With input hold budgets that one delay cell just meets, buffer the input ports at their pins before hold repair,
+# so that the repair counts the buffers' delay, and keep later repairs from taking them out again. Output ports
+# get their buffers after the repairs on global routes, as in every other layout.
 if {[info exists cts_port_buffers_first] && $cts_port_buffers_first} {
-  set port_buffers [buffer_bare_ports $route_port_buffer early_port_]
+  set port_buffers [buffer_bare_ports $route_port_buffer early_port_ 1]
   set_dont_touch [get_cells early_port_buffer*]
-  puts "cts: $port_buffers ports given a buffer before hold repair"
+  puts "cts: $port_buffers input ports given a buffer before hold repair"
 }
 
 # repair slew and load, then setup at SS, then hold at every corner in both modes

@@ -1,7 +1,8 @@
 # Port buffers
 
-# Put a buffer between every port and what it meets but a buffer or inverter, and return how many.
-proc buffer_bare_ports {buffer_cell prefix} {
+# Put a buffer between every port and what it meets but a buffer or inverter, and return how many. With
+# inputs_only set, only input ports get a buffer, each placed at its port.
+proc buffer_bare_ports {buffer_cell prefix {inputs_only 0}} {
   global cts_scan_clock
   set block [ord::get_db_block]
   set clock_ports [concat [lmap clock [all_clocks] {get_name [get_property $clock sources]}] [list $cts_scan_clock]]
@@ -11,21 +12,26 @@ proc buffer_bare_ports {buffer_cell prefix} {
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
       continue
     }
+    if {$inputs_only && [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
     set bare 0
     foreach iterm [$net getITerms] {
       if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
         set bare 1
       }
     }
-    # a port buffer that an earlier stage kept also serves the logic that reads the port's net
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [[$driver getInst] isDoNotTouch]} {
-      set bare 0
-    }
     if {$bare} {
       insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
         -buffer_name ${prefix}buffer_$port_buffers -net_name ${prefix}net_$port_buffers
       incr port_buffers
+
+      if {$inputs_only} {
+        set box [$bterm getBBox]
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+      }
     }
   }
   return $port_buffers
