@@ -35,6 +35,24 @@ Clocks and resets
      - 10 ns
      - tester, used only while ``test_mode`` is 1
 
+The 1.25 GHz speed grade (release 1.2, ``coua_eqa_1g25``) runs two of the clocks
+faster. Apart from these clocks and the port budgets on them, given below the port
+table, everything in this document holds for the grade. Counts of clock edges and
+cycles stay the same counts, so on ``clk_core`` and ``clk_cfg`` they take less time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock in the 1.25 GHz grade
+     - Frequency
+     - Period timed
+   * - ``clk_core``
+     - 1.25 GHz
+     - 0.8 ns
+   * - ``clk_cfg``
+     - 625 MHz
+     - 1.6 ns
+
 The AXI4-Lite ports are timed on ``clk_cfg``, which is not an output of the block.
 ``cfg_phase`` tells the integrator which ``clk_core`` edges are ``clk_cfg`` edges: it
 is high exactly in the ``clk_core`` cycles that end on a ``clk_cfg`` rising edge. Use
@@ -248,6 +266,22 @@ drives 4 fF.
      - south
      - 4.0 ns / 0 (shift)
      - chain outputs
+
+In the 1.25 GHz grade the budgets on ``clk_core`` and ``clk_cfg`` keep their share of
+the faster clocks. The DSP and scan budgets are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget max / min, releases 1.0 and 1.1
+     - Budget max / min, 1.25 GHz grade
+   * - ``afe_ctle_peak``, ``cfg_phase``
+     - 470 / 0 ps
+     - 400 / 0 ps
+   * - AXI4-Lite ports, ``cfg_irq``
+     - 847 / 0 ps
+     - 720 / 0 ps
 
 Lane i of a DSP cycle is symbol 64t + i, so lane 0 is the earliest symbol of the cycle.
 In functional use ``test_mode`` and ``scan_en`` are 0. While ``test_mode`` is 1, ``clk_rx``

@@ -94,7 +94,7 @@ valid ones,
 
     C[k] = 2P - N,
 
-so N is 8192 - |k - 4| and C[k] lies between -8192 and 8192 (15 bits signed).
+so N is 8192 - \|k - 4\| and C[k] lies between -8192 and 8192 (15 bits signed).
 
 The row reader supplies, with each beat of ``LANES`` symbols starting at symbol n0,
 the signs s[n0 - 31] to s[n0 + LANES + 3] with a valid flag each. It keeps the last 31
@@ -109,9 +109,9 @@ Tap update
 After the last row, each tap except 3 and 4 is updated in 12-bit signed arithmetic
 from its 10-bit working value c:
 
-1. If |C[k]| > ``deadzone``, c becomes c - ``step`` when C[k] > 0 and c + ``step``
+1. If \|C[k]\| > ``deadzone``, c becomes c - ``step`` when C[k] > 0 and c + ``step``
    when C[k] < 0.
-2. Leak: c becomes sgn(c) max(|c| - ``leak``, 0).
+2. Leak: c becomes sgn(c) max(\|c\| - ``leak``, 0).
 3. Clamp: c is limited to the range -``clamp`` to +``clamp`` (``clamp`` 0 to 511).
 4. The result is stored in 10 bits.
 
@@ -151,8 +151,8 @@ CTLE statistics
 
 Over each snapshot, ``ctle_stats`` accumulates
 
-- the high-frequency energy HF, the sum of |x[n] - x[n-1]| for n = 1 to 8191,
-- the low-frequency energy LF, the sum of |x[n] + x[n-1]| for n = 1 to 8191,
+- the high-frequency energy HF, the sum of \|x[n] - x[n-1]\| for n = 1 to 8191,
+- the low-frequency energy LF, the sum of \|x[n] + x[n-1]\| for n = 1 to 8191,
 - for each level d, the sum of x[n] and the count of symbols with d[n] = d.
 
 Both energies fit 20 bits unsigned (8191 x 128 < 2^20). After the last row, if the
@@ -375,3 +375,202 @@ Release 1.1 adds ``CLAMP_COUNT`` at ``0x0038`` as such an ECO (``eco/clamp_count
 The patch changes the read path of the register file, the write decode that now
 accepts ``0x0038``, and the tap update's tally, 41 registers in all.
 
+
+Speed grade 1.25 GHz
+--------------------
+
+Release 1.2 is a speed grade for switches whose core PLL runs at 1.25 GHz. It is signed
+off as a configuration of its own, ``coua_eqa_1g25``, with the limits in
+``signoff/coua_eqa_1g25.limits.toml`` and the constraints in ``constraints/1g25/``. The
+grade has release 1.1's function, registers, reset behaviour, ports and pins, so you
+can place it in the slot made for release 1.1. Its layout is a new place and route of
+release 1.1's RTL at the release's floorplan, macro placement, pin order, power grid
+and clock structure. Paths that need it are closed by SLVT cells within the 25% limit,
+by sizing and by timing-driven placement. The RTL is changed only where a placed timing
+report shows a path that these can't close, as a patch applied after the ECO's patch
+with its reason, and such a change is reviewed like any architecture change. Releases
+1.0 and 1.1 keep their scripts and settings and still rebuild from the same checkout.
+
+Each port budget keeps its share of its clock, so only the budgets on ``clk_core`` and
+``clk_cfg`` shrink. The minimum budgets and the clock uncertainties are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Grade 1.25 GHz
+   * - ``clk_rx``
+     - 830.08 MHz, 1.2044 ns
+     - unchanged
+   * - ``clk_core``
+     - 1.0625 GHz, 941.1 ps
+     - 1.25 GHz, 800 ps
+   * - ``clk_cfg``, divide-by-2 of ``clk_core``
+     - 531.25 MHz
+     - 625 MHz, 1,600 ps
+   * - DSP port, 65% of ``clk_rx``
+     - 785 ps
+     - unchanged
+   * - ``afe_ctle_peak`` and ``cfg_phase``, 50% of ``clk_core``
+     - 470 ps
+     - 400 ps
+   * - AXI4-Lite, 45% of ``clk_cfg``
+     - 847 ps
+     - 720 ps
+   * - Scan, 40% of ``scan_clk``
+     - 4.0 ns
+     - unchanged
+   * - Crossings and asynchronous inputs, one core period
+     - 941.1 ps
+     - 800 ps
+
+The bound of one core period is a limit in every mode, so the grade's ``shift``
+constraints bound the asynchronous resets at 800 ps as well, although no core clock
+runs in ``shift``.
+
+The shorter periods take a different amount from each path group. Paths from
+``clk_core`` to ``clk_cfg`` have less time than those that ``clk_core`` captures,
+because the 55 ps uncertainty of ``clk_cfg`` applies to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Period less uncertainty and budget
+     - Lost against release 1.1
+   * - captured by ``clk_core``
+     - 770 ps
+     - 141.1 ps
+   * - ``clk_core`` to ``clk_cfg``
+     - 745 ps
+     - 141.1 ps
+   * - ``clk_cfg`` to ``clk_cfg``
+     - 1,545 ps
+     - 282.2 ps
+   * - AXI inputs to ``clk_cfg``
+     - 825 ps
+     - 155.2 ps
+
+Release 1.1's routed layout was timed at SS in ``func`` with the grade's constraints to
+size each group's gap before any repair (run 019). Setup paths are classed by the units
+or ports where they start and end, and the table lists every class with an endpoint
+below +300 ps of slack. Every SRAM read path had more than 300 ps. In all, 233 endpoints
+failed, with a total negative slack of -8,370.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints below +300 ps
+     - Worst slack (ps)
+     - TNS (ps)
+     - Failing endpoints
+   * - port, input ``cfg_*``
+     - 143
+     - -90.7
+     - -1,540.3
+     - 44
+   * - CTLE level sums
+     - 519
+     - -83.7
+     - -2,027.9
+     - 52
+   * - tap update
+     - 253
+     - -70.3
+     - -227.1
+     - 5
+   * - register fan-out, ``u_row_reader`` to other units
+     - 2,706
+     - -66.4
+     - -4,570.3
+     - 129
+   * - correlator popcount and accumulate
+     - 392
+     - -2.6
+     - -4.0
+     - 2
+   * - register fan-out, ``u_adapt_ctrl`` to other units
+     - 47
+     - -1.3
+     - -1.3
+     - 1
+   * - register fan-out, ``u_core_reset_sync`` to other units
+     - 619
+     - 26.9
+     - 0.0
+     - 0
+   * - row reader
+     - 752
+     - 62.8
+     - 0.0
+     - 0
+   * - port, output ``afe_*``
+     - 5
+     - 79.9
+     - 0.0
+     - 0
+   * - ``clk_core`` to ``clk_cfg``
+     - 18
+     - 132.2
+     - 0.0
+     - 0
+   * - crossing ``clk_core`` to ``clk_rx``
+     - 1
+     - 146.4
+     - 0.0
+     - 0
+   * - adaptation control
+     - 4
+     - 148.4
+     - 0.0
+     - 0
+   * - port, input ``dsp_*``
+     - 640
+     - 156.2
+     - 0.0
+     - 0
+   * - port, output ``cfg_*``
+     - 1
+     - 196.2
+     - 0.0
+     - 0
+   * - port, output ``dsp_*``
+     - 361
+     - 196.2
+     - 0.0
+     - 0
+   * - ``clk_cfg`` to ``clk_core``
+     - 5
+     - 212.3
+     - 0.0
+     - 0
+   * - register fan-out, ``u_correlator`` to other units
+     - 1
+     - 257.4
+     - 0.0
+     - 0
+   * - register fan-out, ``u_capture`` to other units
+     - 19
+     - 262.1
+     - 0.0
+     - 0
+   * - crossing ``clk_rx`` to ``clk_core``
+     - 1
+     - 275.6
+     - 0.0
+     - 0
+
+Everything else is release 1.1's. The latency limits are counted in ``clk_rx`` cycles
+and do not change, and a snapshot must still be correlated in at most 144 core cycles.
+The skew, insertion delay, hold-buffer, SLVT, static IR drop and scan targets are
+those given above. Drop-in means that the die is the same 96.93 um by 193.86 um, that
+every LEF pin has release 1.1's name, layer and position, and that the pins follow the
+published order in ``doc/handoff/pin_order.csv``.
+
+The static drop still counts 2.0 mW for each snapshot SRAM beside its Liberty power.
+The Liberty power already rises with the faster read clock, and the write clock does
+not change, so the planning figure is not scaled. Hold repair of the DSP input port
+registers is planned from the need in ``shift`` at SS, up to 27.1 ps, which is about
+16.7 ps of the same chain at FF, rather than from the 14.8 ps needed at FF itself.
