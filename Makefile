@@ -89,34 +89,58 @@ own-checks:
 	if [ $$status -eq 0 ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL"; fi; exit $$status
 
 # Release 1.0, release 1.1 (the CLAMP_COUNT ECO on release 1.0's layout) and the 1.25 GHz grade, or those named
-# in SIGNOFF_DESIGNS. The two layouts of their own are built side by side first, then each design is signed off in
-# turn, followed by the project's own checks on its layout. ECO_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS pass flags
-# to the sign-off of release 1.1 and of the grade.
+# in SIGNOFF_DESIGNS. The layouts of release 1.0 and the grade are built side by side, then the designs are signed
+# off one at a time. Release 1.1's ECO is built during release 1.0's sign-off, and each design's own checks run
+# during the next sign-off, with their output in $(SIGNOFF_LOGS). ECO_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS pass
+# flags to the sign-off of release 1.1 and of the grade.
 SIGNOFF_DESIGNS ?= 1.0 1.1 1g25
 SIGNOFF_BUILDS := $(if $(filter 1.0 1.1,$(SIGNOFF_DESIGNS)),release-1.0-build) \
 	$(if $(filter 1g25,$(SIGNOFF_DESIGNS)),grade-1g25-build)
-.PHONY: release-1.0-build release-1.0-signoff
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+.PHONY: release-1.0-build release-1.0-signoff-run release-1.0-signoff
 
 release-1.0-build:
 	$(MAKE) --no-print-directory synth final views
 
+release-1.0-signoff-run: release-1.0-build
+	signoff run signoff/coua_eqa.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coua_eqa
+
 release-1.0-signoff: release-1.0-build
 	@status=0; \
-	signoff run signoff/coua_eqa.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coua_eqa || status=1; \
+	$(MAKE) --no-print-directory release-1.0-signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# run a design's own checks in the background, its output and exit status in the log folder
+own_checks_behind = { $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	echo $$? > $(SIGNOFF_LOGS)/$(1).status; } &
 
 signoff:
 	@for design in $(SIGNOFF_DESIGNS); do \
 		case $$design in 1.0|1.1|1g25) ;; *) echo "signoff: no design $$design, name 1.0, 1.1 or 1g25"; exit 1;; esac; \
 	done
 	$(MAKE) --no-print-directory -j 2 $(SIGNOFF_BUILDS)
-	@status=0; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	status=0; checks=""; \
+	case " $(SIGNOFF_DESIGNS) " in *" 1.1 "*) \
+		echo "signoff: release 1.1's ECO builds beside the first sign-off, log in $(SIGNOFF_LOGS)/eco-build.log"; \
+		$(MAKE) --no-print-directory eco-clamp-count-build > $(SIGNOFF_LOGS)/eco-build.log 2>&1 & eco=$$!;; \
+	esac; \
 	for design in $(SIGNOFF_DESIGNS); do \
 		case $$design in \
-			1.0) $(MAKE) --no-print-directory release-1.0-signoff || status=1;; \
-			1.1) $(MAKE) --no-print-directory eco-clamp-count-signoff || status=1;; \
-			1g25) $(MAKE) --no-print-directory grade-1g25-signoff || status=1;; \
+			1.0) $(MAKE) --no-print-directory release-1.0-signoff-run || status=1; \
+				$(call own_checks_behind,own-checks) checks="$$checks own-checks";; \
+			1.1) wait $$eco || { tail -n 20 $(SIGNOFF_LOGS)/eco-build.log; echo "signoff: release 1.1's ECO build FAIL"; status=1; }; \
+				$(MAKE) --no-print-directory eco-clamp-count-signoff-run || status=1; \
+				$(call own_checks_behind,eco-clamp-count-checks) checks="$$checks eco-clamp-count-checks";; \
+			1g25) $(MAKE) --no-print-directory grade-1g25-signoff-run || status=1; \
+				$(call own_checks_behind,grade-1g25-checks) checks="$$checks grade-1g25-checks";; \
 		esac; \
+	done; \
+	wait; \
+	for check in $$checks; do \
+		grep -E ': (PASS|FAIL)|FAIL$$' $(SIGNOFF_LOGS)/$$check.log | tail -n 40; \
+		if [ "$$(cat $(SIGNOFF_LOGS)/$$check.status 2>/dev/null)" != 0 ]; then echo "signoff: $$check FAIL"; status=1; \
+		else echo "signoff: $$check PASS"; fi; \
 	done; \
 	exit $$status

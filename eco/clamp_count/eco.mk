@@ -155,13 +155,19 @@ eco-clamp-count-checks: $(ECO_FINAL) $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds $(ECO_SY
 # sign-off of release 1.1, then the project's own checks on its layout
 # ECO_SIGNOFF_FLAGS=--record renews its rows of runs/signoff.csv, --release applies the release bars.
 ECO_SIGNOFF_FLAGS ?=
-.PHONY: eco-clamp-count-signoff
+.PHONY: eco-clamp-count-signoff eco-clamp-count-build eco-clamp-count-signoff-run
 
-eco-clamp-count-signoff: $(ECO_FINAL) $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds $(ECO_DIR)/prove/passed $(ECO_SYNTH_NETLIST) \
+# the ECO layout, its proof and its hand-off folder
+eco-clamp-count-build: $(ECO_FINAL) $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds $(ECO_DIR)/prove/passed $(ECO_SYNTH_NETLIST) \
 		$(ECO_SRC)/applied
 	$(MAKE) --no-print-directory eco-clamp-count-views
+
+eco-clamp-count-signoff-run: eco-clamp-count-build
+	signoff run signoff/coua_eqa_clamp_count.toml -j 8 $(ECO_SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff
+
+eco-clamp-count-signoff: eco-clamp-count-build
 	@status=0; \
-	signoff run signoff/coua_eqa_clamp_count.toml -j 8 $(ECO_SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff || status=1; \
+	$(MAKE) --no-print-directory eco-clamp-count-signoff-run || status=1; \
 	$(MAKE) --no-print-directory eco-clamp-count-checks || status=1; \
 	exit $$status
 

@@ -92,8 +92,13 @@ grade-$(GRADE_NAME)-checks: grade-$(GRADE_NAME)-prepare
 # GRADE_SIGNOFF_FLAGS=--record renews its rows of runs/signoff.csv, --release applies the release bars.
 GRADE_SIGNOFF_FLAGS ?=
 
+.PHONY: grade-$(GRADE_NAME)-signoff-run
+
+grade-$(GRADE_NAME)-signoff-run: grade-$(GRADE_NAME)-build
+	signoff run signoff/coua_eqa_$(GRADE_NAME).toml -j 8 $(GRADE_SIGNOFF_FLAGS) --out $(GRADE_BUILD)/signoff
+
 grade-$(GRADE_NAME)-signoff: grade-$(GRADE_NAME)-build
 	@status=0; \
-	signoff run signoff/coua_eqa_$(GRADE_NAME).toml -j 8 $(GRADE_SIGNOFF_FLAGS) --out $(GRADE_BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory grade-$(GRADE_NAME)-signoff-run || status=1; \
 	$(MAKE) --no-print-directory grade-$(GRADE_NAME)-checks || status=1; \
 	exit $$status
