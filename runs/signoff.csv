@@ -17,6 +17,24 @@ coua_eqa,setup_slack_ns,0.063177
 coua_eqa,synth_cells,42481
 coua_eqa,timed_endpoints,41547
 coua_eqa,wire_length_um,371635
+coua_eqa_1g25,bench_commit_edges_max,3
+coua_eqa_1g25,bench_cycles,133
+coua_eqa_1g25,bench_iterations,16
+coua_eqa_1g25,bench_snapshot_cycles,133
+coua_eqa_1g25,bench_trigger_to_row0_cycles,1
+coua_eqa_1g25,cell_area_um2,7689.04
+coua_eqa_1g25,core_area_um2,18374.4
+coua_eqa_1g25,die_area_um2,18790.8
+coua_eqa_1g25,excepted_endpoints,818
+coua_eqa_1g25,exceptions,30
+coua_eqa_1g25,hold_slack_ns,0.005941
+coua_eqa_1g25,max_delays_ns,1.1
+coua_eqa_1g25,period_ns,0.8
+coua_eqa_1g25,power_mw,95.2944
+coua_eqa_1g25,setup_slack_ns,0.061717
+coua_eqa_1g25,synth_cells,42350
+coua_eqa_1g25,timed_endpoints,41595
+coua_eqa_1g25,wire_length_um,383482
 coua_eqa_clamp_count,bench_commit_edges_max,3
 coua_eqa_clamp_count,bench_cycles,133
 coua_eqa_clamp_count,bench_iterations,16
