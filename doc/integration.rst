@@ -21,6 +21,45 @@ Firmware reads ``CLAMP_COUNT`` at ``0x0038`` and tells the releases apart by it,
 ``interface.rst`` describes. The figures in the rest of this note are release 1.0's;
 run 016 changed none of the clock figures by more than 1 ps.
 
+Speed grade 1.25 GHz
+--------------------
+
+Release 1.2 is a speed grade of release 1.1, ``coua_eqa_1g25``, for a core PLL at
+1.25 GHz. ``clk_core`` runs at 1.25 GHz (800 ps) and ``clk_cfg`` at 625 MHz
+(1,600 ps), while ``clk_rx`` and ``scan_clk`` are unchanged. The grade has release
+1.1's function, registers, ports and pins on the same 96.93 um by 193.86 um die. Every
+LEF pin has release 1.1's name, layer and position, in the order of
+``doc/handoff/pin_order.csv``, so the grade drops into the slot that you made for
+release 1.1 and your floorplan stands.
+
+The grade is a new place and route at the same floorplan, macro placement, power grid
+and clock structure, so its clock insertion, hold buffers, timing models and power are
+its own and the figures in the rest of this note do not apply to it. Its views are
+built by ``make grade-1g25-views`` into ``build/grade_1g25/handoff``, with the same
+files as the folder described below. Its budgets on ``clk_core`` and ``clk_cfg`` keep
+their share of the faster clocks, as the constraints table below gives. The bound of
+one core period is 800 ps, on the resets in both modes and on the crossings and the
+scan ports in ``func``.
+
+Sign-off of the grade (run 024) gives these worst slacks on its extracted layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - ``func``
+     - +61.7 / +211.6 / +234.3 ps
+     - +12.8 / +9.5 / +5.9 ps
+   * - ``shift``
+     - +733.1 / +753.1 / +763.5 ps
+     - +9.4 / +6.5 / +5.9 ps
+
+The grade's timing models give the earliest fall of ``cfg_arready`` up to 5.0 ps
+before flat timing (see the models below), so hold at the top is slightly pessimistic
+there.
+
 Hand-off views
 --------------
 
@@ -81,30 +120,37 @@ edit the file.
    * - Port group
      - Clock
      - Max / min
+     - Max / min, 1.25 GHz grade
      - Counts from
    * - ``dsp_sample``, ``dsp_decision``, ``dsp_error`` in
      - ``clk_rx``
      - 785 / 20 ps
+     - unchanged
      - mean ``clk_rx`` arrival at the port registers
    * - ``dsp_coef``, ``dsp_coef_commit`` out
      - ``clk_rx``
      - 785 / -15 ps
+     - unchanged
      - mean ``clk_rx`` arrival at the port registers
    * - ``afe_ctle_peak``, ``cfg_phase`` out
      - ``clk_core``
      - 470 / 0 ps
+     - 400 / 0 ps
      - mean ``clk_core`` arrival
    * - AXI inputs and outputs, ``cfg_irq``
      - ``clk_cfg``
      - 847 / 0 ps
+     - 720 / 0 ps
      - mean ``clk_cfg`` arrival
    * - ``scan_in``, ``scan_out``, ``scan_en`` in ``shift``
      - ``scan_clk``
      - 4.0 ns / 0
+     - unchanged
      - mean ``scan_clk`` arrival
    * - ``rx_rst_n``, ``core_rst_n``
      - none
      - 941.1 ps bound
+     - 800 ps bound
      - the port, no clock latency
 
 Clocks
@@ -157,6 +203,42 @@ Insertion is measured from the clock pin to the register clock pins on the extra
 layout (``make check-clocks``). The ten SRAMs hang on the register trees and are
 clocked with the registers nearest them.
 
+In the 1.25 GHz grade (run 023) the trees have the same structure and these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS (mean)
+     - TT (mean)
+     - FF (mean)
+     - Skew SS / TT / FF
+   * - ``clk_rx``
+     - 1,689
+     - 247 to 288 ps (262)
+     - 181 to 206 ps (191)
+     - 145 to 165 ps (152)
+     - 41.6 / 24.7 / 20.0 ps
+   * - ``clk_core``
+     - 8,111
+     - 258 to 275 ps (264)
+     - 190 to 205 ps (196)
+     - 152 to 166 ps (158)
+     - 17.4 / 15.2 / 14.2 ps
+   * - ``clk_cfg``
+     - 218
+     - 261 to 266 ps (264)
+     - 192 to 197 ps (195)
+     - 154 to 159 ps (157)
+     - 4.9 / 4.6 / 4.9 ps
+   * - ``scan_clk`` in ``shift``
+     - 9,800
+     - 301 to 345 ps (318)
+     - 225 to 254 ps (239)
+     - 181 to 203 ps (194)
+     - 43.6 / 28.5 / 21.9 ps
+
 Resets
 ------
 
@@ -198,6 +280,9 @@ straps. The
 specification allows 3% per rail for the block, so your grid above the straps has the
 rest of the chip budget less this share. Power on the workload is 88.8 mW at TT, of
 which 72.5 mW is the SRAMs'.
+
+In the grade the static drop is 0.98% on ``VDD`` and 1.15% on ``VSS``, and power on
+the workload at TT at 1.25 GHz is 95.3 mW, of which 77.6 mW is the SRAMs' (run 024).
 
 Test
 ----
@@ -249,6 +334,9 @@ falling-edge flops, and a lockup latch sits where a chain changes clock.
 The flop order of each chain is in ``build/place/scan_chains.txt``. Scan capture is
 not a signed-off mode.
 
+In the grade the eight chains hold 1,222 to 1,223 flops, with a lockup latch in chains
+1 and 7, and their order is in ``build/grade_1g25/place/scan_chains.txt``.
+
 Hold buffers
 ------------
 
@@ -287,6 +375,13 @@ through each buffer:
      - 16
      - 1.14
      - 0.01
+
+In the grade, hold buffers take 140.3 um2, 1.83% of 7,660.9 um2 of standard cells
+(2,118 cells), and ``doc/handoff/hold_buffer_groups_1g25.rst`` gives them by clock pair
+and endpoint group. Each DSP input port register has one delay cell (640 cells,
+47.56 um2), sized to meet 3 ps in every mode and corner after the input ports were
+buffered. They deliver 36.0 ps at SS and 18.2 ps at FF against a need of at most
+25.0 ps at SS (set in ``shift``) and 12.8 ps at FF.
 
 ``hold_buffer_groups.rst`` sorts the same buffers by endpoint group and by the mode
 and corner whose check sets each one. Every buffer is set at FF. The 1,305 in front
@@ -345,6 +440,11 @@ out the following, which you must add or allow for:
   relate to ``clk_core``, because ``clk_cfg`` is made inside the block.
 - Shift mode. There are no ``scan_clk`` arcs, and each ``scan_in`` arc is the
   functional 941.1 ps bound turned into a setup check against the chain head's clock.
+
+In the grade every port group agrees within 0.84 ps but the AXI outputs: the earliest
+fall of ``cfg_arready`` is 5.0 ps early at SS and 3.1 ps early at FF in the models, more
+than the 1 ps or 1% the project's check allows. The models are early there, so your
+hold check at that port is pessimistic by as much.
 
 SRAM estimates
 --------------

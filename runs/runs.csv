@@ -20,3 +20,10 @@ run,commit,lanes,stage,wns_clk_core_ns,wns_clk_rx_ns,wns_clk_cfg_ns,tns_ns,hold_
 016,880e037,64,ECO sign-off,0.061,,,0.000,0.0059,,0,49565,7744,release 1.1 with --record; SIGNOFF PASS; 258 cells added; 174 removed; 0 moved; 1163 nets rerouted
 017,4717f96,64,sign-off,0.063,,,0.000,0.0058,11,0,49481,7732,clean checkout; release 1.0 with --release: SIGNOFF PASS; record and six faults judged; own checks PASS; the ECO stage then stopped on a missing log folder after its proof passed
 018,e7b3717,64,ECO sign-off,0.061,,,0.000,0.0059,,0,49565,7744,run 017's checkout with e7b3717 pulled; release 1.1 with --release: SIGNOFF PASS; record judged; goals met; three faults caught; own checks PASS
+019,22f875b,64,timing,-0.084,0.156,-0.091,-8.371,,,,49565,7744,release 1.1's routed layout timed at SS with the grade's constraints (clk_core 800 ps); 233 failing endpoints; worst AXI input and CTLE level sums
+020,22f875b,64,placement,0.037,0.216,0.172,0.000,,,,42350,6458,grade synthesis at 800 ps (2.85% SLVT) and placement with the release settings; every class above +43 ps at placement
+021,cc2019a,64,global route,-0.0003,,,,0.0057,9,,49966,7821,grade trial A with the release settings; SLVT swapped back to LVT by repair; DSP port hold cells 99.4 um2
+021,cc2019a,64,global route,0.034,,,,0.0069,38,,49463,7744,grade trial B with SLVT free for repair; DSP port hold cells 86.6 um2
+022,0035d1b,64,global route,0.026,,,,0.0061,27,,48755,7689,grade G: input ports buffered before hold repair and one sized delay cell per DSP port register; 640 cells 47.7 um2
+023,706d544,64,route,0.059,0.179,0.114,0.000,0.0046,35,0,48739,7689,grade J: only inputs buffered early; closure ECO changed nothing; check-models misses on cfg_arready min fall (5.0 ps at SS)
+024,706d544,64,sign-off,0.062,,,0.000,0.0059,35,0,48739,7689,grade with --record; SIGNOFF PASS; four faults caught; own checks PASS but check-models

@@ -3,8 +3,8 @@
 Coua-EQA is the equalizer adaptation engine of one 106.25 Gb/s PAM4 receive lane. It
 captures 128 DSP cycles of ADC samples, PAM4 decisions and error signs into ten
 two-clock SRAMs, correlates the window against 36 FFE taps on the 1.0625 GHz core
-clock, runs a leaky sign-sign LMS update, commits the new coefficients to the DSP, and
-steps the CTLE peaking code of the analog front end. Software controls it through
+clock (1.25 GHz in the speed grade of release 1.2), runs a leaky sign-sign LMS update,
+commits the new coefficients to the DSP, and steps the CTLE peaking code of the analog front end. Software controls it through
 AXI4-Lite. It is one flat ASAP7 partition of about 50,000 instances, on three
 functional clocks (`clk_rx`, `clk_core`, `clk_cfg`) and a scan clock, in the modes
 `func` and `shift`.
@@ -15,54 +15,81 @@ The left picture (`make final`, `flow/layout_picture.tcl`) shows the macros, the
 placed cells and the power straps of run 012; the right one (`flow/routed_picture.tcl`)
 adds the signal wiring.
 
-**Status: signed off, release 1.1.** Release 1.1 adds the read-only register
-`CLAMP_COUNT` (`0x0038`) as a functional ECO on release 1.0's routed database, at
-the same outline, pins, pin order, placement and clock trees. Run 017 built both
-releases from a clean checkout of commit `4717f96`: release 1.0 ended in `SIGNOFF PASS
-coua_eqa: 32 passed; not applicable: antenna, levels` with the release bars, as in run
-013, and its own checks passed. The ECO stage then stopped on a missing log folder
-after its proof had passed; with that fixed in commit `e7b3717`, run 018
-went on in the same checkout and gave `SIGNOFF PASS coua_eqa_clamp_count: 32
-passed; not applicable: antenna, levels` for release 1.1 with the release bars, the record judged and its goals met,
-and every own check passed on the ECO layout.
-Release 1.0 is unchanged: its RTL, constraints, flow scripts and settings still
-rebuild the same database, and `make signoff` signs it off first. Known weaknesses are
-listed at the end.
+**Status: release 1.2, the 1.25 GHz grade, passes sign-off, with one own check
+missed.** Release 1.2 is `coua_eqa_1g25`: release 1.1's RTL with `clk_core` at 800 ps
+and `clk_cfg` at 1,600 ps, laid out again at release 1.0's outline, pins, pin order,
+macro slots, grid and clock structure, so it drops into release 1.1's slot. Run 024
+gave `SIGNOFF PASS coua_eqa_1g25: 31 passed; not applicable: antenna, levels, record`
+with the record written, and every own check passed on its layout but one: the timing
+models give the earliest fall of `cfg_arready` up to 5.0 ps before flat timing, where
+the check allows 1 ps or 1%. Four layouts were tried on it; the miss is listed in
+`tb/pending` and under the known weaknesses, so the grade is not signed off in full.
+The release run (run 025) builds and signs off all three designs with the release
+bars from a fresh clone of the release commit; [runs/010_speed_grade.rst](runs/010_speed_grade.rst) records it.
+Releases 1.0 (commit `a0fae5b`) and 1.1 (commit `e7b3717`) are unchanged: their RTL,
+constraints, settings and flow still rebuild the same databases (release 1.0's final
+DEF keeps run 013's checksum), and `make signoff` signs off all three designs.
+Known weaknesses are listed at the end.
 
 ## Targets and results
 
-Figures of release 1.1 come from run 016 (commit `880e037`, which wrote its rows of
-`runs/signoff.csv`), from sign-off's report and the project's own checks on the ECO
-layout; figures of release 1.0 come from run 012, which run 013 reproduced.
-[runs/](runs/) has the records.
+Figures of the 1.25 GHz grade come from run 024 (sign-off with the record written) and
+the project's own checks on its layout (run 023); those of release 1.1 from run 016
+(commit `880e037`, which wrote its rows of `runs/signoff.csv`), from sign-off's report
+and the own checks on the ECO layout; those of release 1.0 from run 012, which run 013
+reproduced. [runs/](runs/) has the records.
 
-| Target | Limit | Release 1.1, run 016 | Release 1.0, run 012 | By |
-|---|---|---|---|---|
-| Setup at SS, 5% OCV, `func` | slack >= 0 | +61.1 ps (`clk_core`) | +63.2 ps | sign-off |
-| Hold at SS / FF, `func` and `shift` | slack >= 0 | +20.7 / +5.9 ps | +20.7 / +5.8 ps | sign-off |
-| Hold at TT, `func` and `shift` | slack >= 0 | +11.9 ps | +12.0 ps | `scripts/hold_tt.tcl` |
-| Skew, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 80 ps | 36.7 / 26.3 / 9.5 ps | 36.7 / 26.1 / 9.5 ps | `scripts/clock_report.tcl` |
-| Skew over all flops in `shift` (SS) | 80 ps | 40.8 ps | 40.9 ps | `scripts/clock_report.tcl` |
-| Insertion, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 350 / 350 / 420 ps | 272 / 260 / 245 ps | 272 / 259 / 244 ps | `scripts/clock_report.tcl` |
-| Insertion of `scan_clk` in `shift` (SS) | 350 ps | 328 ps | 328 ps | `scripts/clock_report.tcl` |
-| Hold buffers, routed database | 8% of cell area | 2.56% (2,823 cells, 197.9 um2) | 2.57% (2,830 cells, 198.3 um2) | `scripts/hold_buffers.tcl` |
-| SLVT cells | 25% | 0.11% | 0.11% | `scripts/vt_share.py` |
-| Starting utilization | 54% | 53.95% (58.2% placed) | 53.9% (58.1% placed) | `scripts/check_floorplan.py` |
-| Outline, die area | 2:1, 18,790 to 18,791 um2 | 96.93 x 193.86 um, 18,790.8 um2 | the same | sign-off goal, `scripts/check_floorplan.py` |
-| Routing layers | M1 to M7 | M1 to M7, 0 router violations, 0 DRC | the same | sign-off |
-| Static IR drop per rail, 2.0 mW per macro | 3% | 0.94% VDD, 1.06% VSS | the same | sign-off |
-| Scan chains, lengths within 10% | 8 | 8 of 1,221 to 1,228 flops | 8 of 1,221 to 1,222 | `scripts/check_floorplan.py`, `make scan-shift` |
-| Port to SRAM write | 3 `clk_rx` cycles | 2 edges (by structure, asserted in RTL) | the same | `rtl/capture.sv` assertion |
-| Commit to FFE port | 5 `clk_rx` cycles | 3 edges in simulation, 4 at most with metastability | the same | bench `test=latency` |
-| Snapshot correlation | 144 core cycles | 133 cycles | 133 cycles | sign-off goal, bench `test=workload` |
-| Size | about 50,000 instances | 49,565 placed cells, 42,545 synthesized | 49,481, 42,481 | sign-off |
-| Coverage, lines / branches | 90% | 98.8% / 97.7% | 98.5% / 97.3% | sign-off |
-| Mutants caught, all / control | 85% / 70% | 100% / 85% | 100% / 85% | sign-off |
-| ECO: cells added / removed / moved | 287 / 174 / 0 (goals set from the cones) | 258 / 174 / 0 | | sign-off goals |
-| ECO: nets rerouted | 1,357 (goal set from the cones) | 1,163 | | sign-off goal |
+| Target | Limit | Grade 1.25 GHz, runs 023 and 024 | Release 1.1, run 016 | Release 1.0, run 012 | By |
+|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, `func` | slack >= 0 | +61.7 ps (`clk_core`, 800 ps) | +61.1 ps (`clk_core`) | +63.2 ps | sign-off |
+| Hold at SS / FF, `func` and `shift` | slack >= 0 | +9.4 / +5.9 ps | +20.7 / +5.9 ps | +20.7 / +5.8 ps | sign-off |
+| Hold at TT, `func` and `shift` | slack >= 0 | +2.6 ps (`shift`), +6.2 ps (`func`) | +11.9 ps | +12.0 ps | `scripts/hold_tt.tcl` |
+| Skew, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 80 ps | 41.6 / 17.4 / 4.9 ps | 36.7 / 26.3 / 9.5 ps | 36.7 / 26.1 / 9.5 ps | `scripts/clock_report.tcl` |
+| Skew over all flops in `shift` (SS) | 80 ps | 43.6 ps | 40.8 ps | 40.9 ps | `scripts/clock_report.tcl` |
+| Insertion, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 350 / 350 / 420 ps | 288 / 275 / 266 ps | 272 / 260 / 245 ps | 272 / 259 / 244 ps | `scripts/clock_report.tcl` |
+| Insertion of `scan_clk` in `shift` (SS) | 350 ps | 345 ps | 328 ps | 328 ps | `scripts/clock_report.tcl` |
+| Hold buffers, routed database | 8% of cell area | 1.83% (2,118 cells, 140.3 um2) | 2.56% (2,823 cells, 197.9 um2) | 2.57% (2,830 cells, 198.3 um2) | `scripts/hold_buffers.tcl` |
+| Hold-buffer area at the DSP input port registers | half of release 1.0's 102.6 um2 (grade) | 47.56 um2, one cell each, 36.0 ps delivered at SS against at most 25.0 ps needed | 102.63 um2 (1,305 cells) | 102.63 um2 | `scripts/hold_buffer_groups.py` |
+| SLVT cells | 25% | 4.21% | 0.11% | 0.11% | `scripts/vt_share.py` |
+| Starting utilization | 54% | 54.00% (56.2% placed) | 53.95% (58.2% placed) | 53.9% (58.1% placed) | `scripts/check_floorplan.py` |
+| Outline, die area | 2:1, 18,790 to 18,791 um2 | the same | 96.93 x 193.86 um, 18,790.8 um2 | the same | sign-off goal, `scripts/check_floorplan.py` |
+| Routing layers | M1 to M7 | the same | M1 to M7, 0 router violations, 0 DRC | the same | sign-off |
+| Static IR drop per rail, 2.0 mW per macro | 3% | 0.98% VDD, 1.15% VSS | 0.94% VDD, 1.06% VSS | the same | sign-off |
+| Scan chains, lengths within 10% | 8 | 8 of 1,222 to 1,223 flops | 8 of 1,221 to 1,228 flops | 8 of 1,221 to 1,222 | `scripts/check_floorplan.py`, `make scan-shift` |
+| Port to SRAM write | 3 `clk_rx` cycles | the same | 2 edges (by structure, asserted in RTL) | the same | `rtl/capture.sv` assertion |
+| Commit to FFE port | 5 `clk_rx` cycles | 3 edges in simulation at 0.8 ns | 3 edges in simulation, 4 at most with metastability | the same | bench `test=latency` |
+| Snapshot correlation | 144 core cycles | 133 cycles | 133 cycles | 133 cycles | sign-off goal, bench `test=workload` |
+| Size | about 50,000 instances | 48,739 placed cells, 42,350 synthesized | 49,565 placed cells, 42,545 synthesized | 49,481, 42,481 | sign-off |
+| Coverage, lines / branches | 90% | 98.8% / 97.7% | 98.8% / 97.7% | 98.5% / 97.3% | sign-off |
+| Mutants caught, all / control | 85% / 70% | 100% / 85% | 100% / 85% | 100% / 85% | sign-off |
+| ECO: cells added / removed / moved | 287 / 174 / 0 (goals set from the cones) |  | 258 / 174 / 0 | | sign-off goals |
+| ECO: nets rerouted | 1,357 (goal set from the cones) |  | 1,163 | | sign-off goal |
+| Timing models against flat timing | 1 ps or 1% | 5.0 ps on the earliest fall of `cfg_arready` at SS (missed, see below); other arcs within 0.84 ps | 0.90 ps | 0.91 ps | `make check-models` |
 
-Power on the workload is 88.9 mW at TT in release 1.1 (88.8 mW in 1.0), of which 72.5 mW is the SRAMs'. The SRAM view is
-the kit's typical-only abstract, so SRAM timing, power and the IR drop are estimates.
+Power on the workload at TT is 95.3 mW in the grade at 1.25 GHz, of which 77.6 mW is
+the SRAMs', against 88.9 mW in release 1.1 and 88.8 mW in 1.0 (72.5 mW of SRAM). The
+SRAM view is the kit's typical-only abstract, so SRAM timing, power and the IR drop
+are estimates.
+
+## Release 1.2: the 1.25 GHz grade
+
+Release 1.2 is the configuration `coua_eqa_1g25` for switches whose core PLL runs at
+1.25 GHz: `clk_core` at 800 ps and `clk_cfg` at 1,600 ps, with the port budgets at the
+same shares of their clocks and every crossing bounded to 800 ps in both modes
+(`constraints/1g25/`, [doc/specification.rst](doc/specification.rst)). It has release
+1.1's RTL, so no function changes, and the locked bench passes at the 800 ps period.
+`make grade-1g25-build` synthesizes the patched RTL at 800 ps and lays it out again at
+release 1.0's outline, macro slots, pins and pin order, grid and clock structure, with
+the release's stage scripts and the grade's own settings (`grade/1g25/settings`): SLVT
+cells free for repair, input ports buffered at their pins before hold repair, and one
+delay cell sized for each DSP input port register. No path called for an RTL change.
+`make grade-1g25-views` builds its hand-off folder in `build/grade_1g25/handoff`, whose
+LEF pins equal release 1.1's, and [doc/handoff/hold_buffer_groups_1g25.rst](doc/handoff/hold_buffer_groups_1g25.rst)
+is its hold-buffer table with the delivered delay against the need.
+[runs/010_speed_grade.rst](runs/010_speed_grade.rst) has the runs, from release 1.1's
+layout timed at the grade's constraints to the sign-off, and a before-and-after table.
+
+<img src="doc/coua_eqa_1g25.png" alt="Routed layout of the 1.25 GHz grade, run 023" height="400">
 
 ## Release 1.1
 
@@ -134,7 +161,10 @@ to a scratch folder if you want the products outside the checkout.
 | `make eco-clamp-count` | release 1.1: the CLAMP_COUNT ECO on the release 1.0 database, with its report |
 | `make eco-clamp-count-views` | release 1.1's hand-off folder `build/eco/clamp_count/handoff` |
 | `make eco-clamp-count-signoff` | release 1.1's sign-off and the project's own checks on its layout |
-| `make signoff` | the whole flow from a clean build: release 1.0's sign-off and own checks, then release 1.1's |
+| `make grade-1g25-build` | the 1.25 GHz grade: synthesis, layout and hand-off folder `build/grade_1g25/handoff` |
+| `make grade-1g25-<target>` | any target above on the grade, for example `grade-1g25-place` or `grade-1g25-views` |
+| `make grade-1g25-signoff` | the grade's sign-off and the project's own checks on its layout |
+| `make signoff` | the whole flow from a clean build: release 1.0, release 1.1 and the grade, each signed off and checked (`SIGNOFF_DESIGNS` names fewer) |
 
 `make ci` runs the model tests, `signoff run signoff/coua_eqa.toml --only
 lock,design,bench,mutants,coverage`, synthesis and the flow through placement with a
@@ -144,9 +174,11 @@ placed DEF and the floorplan check, and ends with a count of passed and failed
 checks. From a fresh clone with an empty `HOME`, `.ci/run` took 619 s (8 passed, 0
 failed) on commit `1b06cf2` with nothing else running, and 695 s (9 passed, with the
 ECO's bench) on commit `5bd4795` beside a layout run. A whole `make
-signoff` takes about two and a half hours: for each release about 15 minutes of flow,
-30 to 40 of sign-off and 15 of own checks. CI also applies the ECO's patches, runs
-the patched model's tests and the ECO's bench.
+signoff` builds release 1.0 and the grade side by side, then signs off the three
+designs one at a time, with release 1.1's ECO built during release 1.0's sign-off and
+each design's own checks during the next sign-off; each sign-off takes 30 to 40
+minutes. CI also applies the ECO's patches, runs the patched model's tests and the
+ECO's bench, and signs off the grade's bench and builds its placement.
 
 ## Contents
 
@@ -158,7 +190,8 @@ the patched model's tests and the ECO's bench.
 | `model/` | Python reference model and its tests |
 | `tb/` | self-checking testbench, its runs, range assertions and pending list |
 | `tests/` | cases generated by the model, the own check harnesses and the planted faults |
-| `constraints/` | SDC of `func` and `shift`, sign-off's input |
+| `constraints/` | SDC of `func` and `shift`, sign-off's input, and the grade's in `constraints/1g25/` |
+| `grade/` | the 1.25 GHz grade: make include, settings and design file |
 | `flow/` | layout stages, closure ECO and views, and their settings |
 | `eco/` | the functional ECO stage, and each ECO's patches, design file and make include |
 | `scripts/` | the project's own checks and analyses |
@@ -176,8 +209,10 @@ the patched model's tests and the ECO's bench.
   with `clk_rx` stretched to 3 ns. At the timed period the request always spans a
   `clk_rx` edge, and only metastability, which the simulation does not model, could
   drop it.
-- `ITERATIONS` wrapping is checked by `make bench-wrap`, which took 20 minutes on the
-  release RTL and passed, and is not part of sign-off's bench or of `make signoff`.
+- `ITERATIONS` wrapping is checked by `make bench-wrap` (and
+  `make eco-clamp-count-bench-wrap` on release 1.1's RTL, which the grade shares),
+  which took 20 minutes on each and passed, and is not part of sign-off's bench or of
+  `make signoff`.
 - The range assertions of `tb/coua_eqa_checks.sv` are bound into the RTL, which
   sign-off's bench does not allow, so they run in `make bench-checks` and `make
   bench-ones` and do not count towards sign-off's coverage or mutants.
@@ -187,10 +222,26 @@ the patched model's tests and the ECO's bench.
   run, but its 4-bit select of ten planes still gives X in the reference for the
   values 10 to 15. On the routed netlist the check ends undecided; sign-off's `equiv`
   and `rtl` checks cover it instead.
-- Hold repair at the clock tree over-delivers at the DSP input port registers: about
-  two HB cells a bit give 43 ps at FF where a few picoseconds are needed after
-  routing. The 5% OCV on the reference and port register clock paths, which share
-  only the root, sets most of the need.
+- The grade's timing models give the earliest fall of `cfg_arready` 5.0 ps (SS) and
+  3.1 ps (FF) before flat timing, outside the 1 ps or 1% that `make check-models`
+  allows, so that own check fails and the grade is not signed off in full (row in
+  `tb/pending`). The arc starts at `u_cfg_axi.output_enable`, an asynchronously reset
+  register; four layouts moved the miss between `cfg_arready` and `cfg_rvalid` but
+  never below the limit, and writing the models from the final SPEF changed nothing.
+  The model is early, so a top reading it sees less hold slack there than there is.
+  How the model writer arrives at the value was not traced.
+- In releases 1.0 and 1.1, hold repair at the clock tree over-delivers at the DSP
+  input port registers: about two HB cells a bit give 43 ps at FF where a few
+  picoseconds are needed, because the tree's repair ran before the ports had their
+  buffers and stacks the largest delay cell. The grade sizes one cell per register
+  (47.56 um2 in all), which still delivers 36.0 ps at SS against at most 25.0 ps
+  needed, because the next smaller cell misses the 3 ps margin.
+- The grade's hold margins are 3 ps, so its TT hold in `shift` is +2.6 ps by the
+  project's script (+6.5 ps by sign-off), and its `scan_clk` insertion at SS is
+  345 ps against the limit of 350 ps.
+- The grade's layout stages are copies of the release's scripts in
+  `build/grade_1g25/flow`, whose settings end with the grade's own files, so a change to
+  `flow/` reaches the grade on its next build.
 - Sign-off's OpenROAD reading of `at_mean_arrival` also averages in falling-edge
   registers, so it can pick other reference registers than the place-and-route tool's
   reading, which the hand-off constraints follow. On a rebuild of run 008's layout
@@ -203,15 +254,12 @@ the patched model's tests and the ECO's bench.
   miter can't prove equal is taken as changed and copied, which is safe but can make a
   patch larger than the change. Simulation on biased random values must agree, and
   the proof of the whole ECO layout and sign-off's equivalence check confirm it.
-- Release 1.1's sign-off with the release bars (run 018) ran in run 017's clean
-  checkout after a one-line fix to the ECO's make include, not in a fresh clone of
-  `e7b3717`. Make rebuilt nothing before the proof, so the layout is run 017's.
+- Release 1.1's first sign-off with the release bars (run 018) ran in run 017's clean
+  checkout after a one-line fix, not in a fresh clone; run 025 signs it off again from
+  a fresh clone of release 1.2's commit.
 - The ECO's database is read back from its DEF after the wire splice, so it carries no
   global-routing guides. A later closure ECO on it would route its changes globally
   without them.
-- No make target runs the bench with the bound range assertions on release 1.1's
-  patched RTL. The twelve runs and six runs from random or all-ones starts passed on
-  it by hand with the same command line; `make bench-wrap` was not run on it.
 - The timing models keep the model writer's pessimism at the real 4 fF load, up to
   3.4 ps on the AXI read-address setup arcs, and leave out the clock-to-output derate
   and shift mode (see `doc/integration.rst`).
