@@ -100,7 +100,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff/logs
 .PHONY: release-1.0-build release-1.0-signoff-run release-1.0-signoff
 
 release-1.0-build:
-	$(MAKE) --no-print-directory synth final views
+	$(MAKE) --no-print-directory -j 1 synth final views
 
 release-1.0-signoff-run: release-1.0-build
 	signoff run signoff/coua_eqa.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coua_eqa

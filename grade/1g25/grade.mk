@@ -50,7 +50,7 @@ grade-$(GRADE_NAME)-%: grade-$(GRADE_NAME)-prepare
 .PHONY: grade-$(GRADE_NAME)-build grade-$(GRADE_NAME)-checks grade-$(GRADE_NAME)-signoff
 
 grade-$(GRADE_NAME)-build: grade-$(GRADE_NAME)-prepare
-	$(GRADE_MAKE) synth final views
+	$(GRADE_MAKE) -j 1 synth final views
 
 # the bench with its range checks, from reset and from all ones, on the grade's RTL at its core period
 GRADE_CORE_PERIOD := $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in \
