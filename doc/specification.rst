@@ -574,3 +574,7 @@ The Liberty power already rises with the faster read clock, and the write clock 
 not change, so the planning figure is not scaled. Hold repair of the DSP input port
 registers is planned from the need in ``shift`` at SS, up to 27.1 ps, which is about
 16.7 ps of the same chain at FF, rather than from the 14.8 ps needed at FF itself.
+
+The grade closed without an RTL change: every path class that run 019 found failing
+had at least +43 ps at placement once synthesized at 800 ps, and the routed grade has
++61.7 ps at SS (``runs/010_speed_grade.rst``).

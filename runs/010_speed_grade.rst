@@ -226,3 +226,32 @@ The grade has fewer cells than release 1.1 because its DSP input port registers 
 one delay cell each instead of two, and fewer hold buffers elsewhere after the 3 ps
 margins. Its power is 7% higher, nearly all of it in the SRAMs' read power at the
 faster clock.
+
+Run 025: release 1.2 from a fresh clone
+---------------------------------------
+
+Run 025 cloned commit ``0027066`` into an empty folder beside the locked limits and ran
+``make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release
+GRADE_SIGNOFF_FLAGS=--release``, which builds release 1.0 and the grade side by side,
+then signs off release 1.0, release 1.1 and the grade one at a time with the release
+bars, with release 1.1's ECO built during the first sign-off and each design's own
+checks run during the next. The flow rebuilt release 1.0's final DEF with run 013's
+checksum and the grade's with run 023's.
+
+.. code-block:: text
+
+   release 1.0   PASS  frozen 6 of 6, goals 3 of 3, faults 6 of 6, record 20 of 20
+                 SIGNOFF PASS coua_eqa: 32 passed; not applicable: antenna, levels
+   release 1.1   PASS  frozen 7 of 7, goals 8 of 8, faults 3 of 3, record 20 of 20
+                 SIGNOFF PASS coua_eqa_clamp_count: 32 passed; not applicable: antenna, levels
+   grade         PASS  frozen 6 of 6, goals 3 of 3, faults 5 of 5, record 20 of 20
+                 SIGNOFF PASS coua_eqa_1g25: 32 passed; not applicable: antenna, levels
+
+The record of each design was judged against ``runs/signoff.csv`` (runs 012, 016 and
+024), and every planted fault was caught, ``handoff_sdc_unconstrained`` in all three.
+The own checks passed on release 1.0's and release 1.1's layouts (the latter now with
+the bench with range checks and from all ones on the patched RTL). On the grade every
+own check passed but ``check-models``, which failed as in run 024 on the same two arcs
+(``cfg_arready`` min fall, 5.01 ps at SS and 3.05 ps at FF), so ``make signoff`` ended
+with status 2. The whole run took 2 h 24 min, and CI (``.ci/run`` from another fresh
+clone of the same commit, empty ``HOME``, beside it) passed 11 checks in 924 s.

@@ -27,3 +27,4 @@ run,commit,lanes,stage,wns_clk_core_ns,wns_clk_rx_ns,wns_clk_cfg_ns,tns_ns,hold_
 022,0035d1b,64,global route,0.026,,,,0.0061,27,,48755,7689,grade G: input ports buffered before hold repair and one sized delay cell per DSP port register; 640 cells 47.7 um2
 023,706d544,64,route,0.059,0.179,0.114,0.000,0.0046,35,0,48739,7689,grade J: only inputs buffered early; closure ECO changed nothing; check-models misses on cfg_arready min fall (5.0 ps at SS)
 024,706d544,64,sign-off,0.062,,,0.000,0.0059,35,0,48739,7689,grade with --record; SIGNOFF PASS; four faults caught; own checks PASS but check-models
+025,0027066,64,sign-off,0.062,,,0.000,0.0059,35,0,48739,7689,fresh clone; releases 1.0 and 1.1 and the grade with --release: SIGNOFF PASS for all three; records judged; faults 6/3/5 caught; own checks PASS on 1.0 and 1.1; grade's check-models fails on cfg_arready min fall

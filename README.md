@@ -24,8 +24,12 @@ with the record written, and every own check passed on its layout but one: the t
 models give the earliest fall of `cfg_arready` up to 5.0 ps before flat timing, where
 the check allows 1 ps or 1%. Four layouts were tried on it; the miss is listed in
 `tb/pending` and under the known weaknesses, so the grade is not signed off in full.
-The release run (run 025) builds and signs off all three designs with the release
-bars from a fresh clone of the release commit; [runs/010_speed_grade.rst](runs/010_speed_grade.rst) records it.
+Release 1.2 is commit `0027066`. Run 025 cloned it afresh and ran `make signoff` with the
+release bars: `SIGNOFF PASS` for `coua_eqa`, `coua_eqa_clamp_count` and
+`coua_eqa_1g25` (32 passed each; not applicable: antenna, levels), every record judged
+and every planted fault caught, with the own checks passing on releases 1.0 and 1.1
+and all but the models check on the grade
+([runs/010_speed_grade.rst](runs/010_speed_grade.rst)).
 Releases 1.0 (commit `a0fae5b`) and 1.1 (commit `e7b3717`) are unchanged: their RTL,
 constraints, settings and flow still rebuild the same databases (release 1.0's final
 DEF keeps run 013's checksum), and `make signoff` signs off all three designs.
@@ -172,8 +176,9 @@ gate on unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, equivalence of the placed netlist, `signoff --early` on the
 placed DEF and the floorplan check, and ends with a count of passed and failed
 checks. From a fresh clone with an empty `HOME`, `.ci/run` took 619 s (8 passed, 0
-failed) on commit `1b06cf2` with nothing else running, and 695 s (9 passed, with the
-ECO's bench) on commit `5bd4795` beside a layout run. A whole `make
+failed) on commit `1b06cf2` with nothing else running, and 924 s (11 passed, with the
+ECO's bench and the grade's bench and placement) on commit `0027066` beside a layout
+run. A whole `make
 signoff` builds release 1.0 and the grade side by side, then signs off the three
 designs one at a time, with release 1.1's ECO built during release 1.0's sign-off and
 each design's own checks during the next sign-off; each sign-off takes 30 to 40
