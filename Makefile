@@ -36,6 +36,7 @@ ifneq ($(wildcard flow/physical.mk),)
 include scripts/analysis.mk
 include eco/clamp_count/eco.mk
 include grade/1g25/grade.mk
+include spare/spare.mk
 endif
 
 .PHONY: synth equiv clean

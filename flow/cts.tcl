@@ -335,7 +335,8 @@ repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
 # largest cells there.
 if {[info exists cts_port_hold_ports]} {
   set scenes [concat {*}[lmap mode $timing_modes {lmap corner $timing_corners {string cat ${mode}_ [string tolower $corner]}}]]
-  set added [add_port_hold_cells $cts_port_hold_ports $cts_port_hold_cells $cts_hold_margin $scenes -placement]
+  set port_margin [expr {[info exists cts_port_hold_margin] ? $cts_port_hold_margin : $cts_hold_margin}]
+  set added [add_port_hold_cells $cts_port_hold_ports $cts_port_hold_cells $port_margin $scenes -placement]
   puts "cts: $added delay cells sized for the registers of [join $cts_port_hold_ports]"
   mark_port_hold_nets $cts_port_hold_ports 1
 }

@@ -70,9 +70,23 @@ $(FLOORPLAN_DIR)/3_pdn.odb: $(call content,$(PHYSICAL_FLOW)/pdn.tcl $(LIBRARY_IN
 		$(PHYSICAL_FLOW)/settings/floorplan.tcl $(FLOORPLAN_DIR)/2_scan_swap.odb)
 	$(call layout_stage,$(PHYSICAL_FLOW)/pdn.tcl,$(FLOORPLAN_DIR)/logs/3_pdn.log)
 
-$(PLACE_DIR)/4_place_initial.odb: $(call content,$(PHYSICAL_FLOW)/place_initial.tcl $(LIBRARY_INPUTS) \
+# spare cell groups, in a layout whose make sets SPARE_CELLS = 1
+SPARE_CELLS ?= 0
+ifeq ($(SPARE_CELLS),1)
+SPARE_GRID := $(FLOORPLAN_DIR)/spare_grid.tcl
+SPARE_LIST := $(PLACE_DIR)/spare_cells.txt
+
+$(SPARE_GRID) $(FLOORPLAN_DIR)/spare_grid.json &: $(call content,$(PHYSICAL_FLOW)/spare_grid.py \
+		$(PHYSICAL_FLOW)/layout_data.py $(PHYSICAL_FLOW)/settings/place.tcl $(FLOORPLAN_DIR)/geometry.json)
+	$(PYTHON) $(PHYSICAL_FLOW)/spare_grid.py --geometry $(FLOORPLAN_DIR)/geometry.json \
+		--settings $(PHYSICAL_FLOW)/settings --tcl $(SPARE_GRID) --json $(FLOORPLAN_DIR)/spare_grid.json
+
+$(PLACE_DIR)/4_place_initial.odb $(SPARE_LIST) &: private PHYSICAL_ENV += SPARE_GRID=$(SPARE_GRID) SPARE_LIST=$(SPARE_LIST)
+endif
+
+$(PLACE_DIR)/4_place_initial.odb $(SPARE_LIST) &: $(call content,$(PHYSICAL_FLOW)/place_initial.tcl $(LIBRARY_INPUTS) \
 		$(PHYSICAL_FLOW)/settings/place.tcl $(PHYSICAL_FLOW)/settings/route.tcl $(FUNC_SDC) \
-		$(FLOORPLAN_DIR)/3_pdn.odb)
+		$(FLOORPLAN_DIR)/3_pdn.odb $(if $(SPARE_GRID),$(PHYSICAL_FLOW)/spare_cells.tcl $(SPARE_GRID)))
 	$(call layout_stage,$(PHYSICAL_FLOW)/place_initial.tcl,$(PLACE_DIR)/logs/4_place_initial.log)
 
 $(PLACE_DIR)/5_scan_stitch.odb $(PLACE_DIR)/scan_chains.txt &: $(call content,$(PHYSICAL_FLOW)/scan_stitch.tcl \
@@ -239,3 +253,34 @@ timing-check: $(FINAL) $(FINAL_DIR)/$(DESIGN_TOP).gds
 
 clean::
 	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINISH_DIR) $(FINAL_DIR) $(PHYSICAL_STAMPS)
+
+# spare cell state after every stage, and the spare report on the final layout
+ifeq ($(SPARE_CELLS),1)
+SPARE_DIR := $(BUILD)/spare_report
+SPARE_STAGES := 4_place_initial:$(PLACE_DIR)/4_place_initial.odb 5_scan_stitch:$(PLACE_DIR)/5_scan_stitch.odb \
+	6_place:$(PLACE_DIR)/placed.odb 7_cts:$(CTS_DIR)/7_cts.odb 8_global_route:$(ROUTE_DIR)/8_global_route.odb \
+	9_route:$(ROUTE_DIR)/9_route.odb 10_finish:$(FINISH_DIR)/$(DESIGN_TOP).odb 11_eco:$(FINAL_DIR)/$(DESIGN_TOP).odb
+SPARE_STATES := $(foreach stage,$(SPARE_STAGES),$(SPARE_DIR)/state_$(firstword $(subst :, ,$(stage))).txt)
+
+define spare_state_rule
+$(SPARE_DIR)/state_$(1).txt: $(call content,$(PHYSICAL_FLOW)/spare_state.tcl $(SPARE_GRID) $(FUNC_SDC) $(2))
+	@mkdir -p $(SPARE_DIR)/logs
+	$(PHYSICAL_ENV) SPARE_GRID=$(SPARE_GRID) SPARE_STAGE=$(1) SPARE_STAGE_DB=$(2) FUNC_SDC=$(FUNC_SDC) \
+		SPARE_STATE=$$@.partial $(PNR) $(PHYSICAL_FLOW)/spare_state.tcl > $(SPARE_DIR)/logs/state_$(1).log 2>&1 \
+		|| { tail -n 20 $(SPARE_DIR)/logs/state_$(1).log; exit 1; }
+	@grep '^spare_state: ' $(SPARE_DIR)/logs/state_$(1).log
+	@mv $$@.partial $$@
+endef
+$(foreach stage,$(SPARE_STAGES),$(eval $(call spare_state_rule,$(firstword $(subst :, ,$(stage))),$(lastword $(subst :, ,$(stage))))))
+
+# picture of the final layout with the spare groups alone beside the macros
+$(SPARE_DIR)/spare_groups.png: $(call content,$(PHYSICAL_FLOW)/spare_picture.tcl $(FINISH_SETTINGS) \
+		$(FINAL_DIR)/$(DESIGN_TOP).def)
+	@mkdir -p $(SPARE_DIR)/logs
+	$(PHYSICAL_ENV) SPARE_PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def SPARE_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		$(LAYOUT_VIEWER) $(PHYSICAL_FLOW)/spare_picture.tcl > $(SPARE_DIR)/logs/picture.log 2>&1
+	@grep '^picture: ' $(SPARE_DIR)/logs/picture.log
+
+.PHONY: spare-states
+spare-states: $(SPARE_STATES) $(SPARE_DIR)/spare_groups.png
+endif

@@ -10,6 +10,11 @@ read_sdc $::env(DESIGN_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
+# insert the spare groups, placed and fixed ahead of the logic
+if {[info exists ::env(SPARE_GRID)] && $::env(SPARE_GRID) ne ""} {
+  source $flow_dir/spare_cells.tcl
+}
+
 # spread the cells once so that the chains can follow their places
 global_placement -density $place_initial_density -random_seed $place_seed
 puts "place: first global placement done"

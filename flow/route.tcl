@@ -109,7 +109,8 @@ if {$step eq "global"} {
   repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
   if {[info exists cts_port_hold_ports]} {
     set scenes [concat {*}[lmap mode $timing_modes {lmap corner $timing_corners {string cat ${mode}_ [string tolower $corner]}}]]
-    set added [add_port_hold_cells $cts_port_hold_ports $cts_port_hold_cells $route_hold_margin $scenes -global_routing]
+    set port_margin [expr {[info exists route_port_hold_margin] ? $route_port_hold_margin : $route_hold_margin}]
+    set added [add_port_hold_cells $cts_port_hold_ports $cts_port_hold_cells $port_margin $scenes -global_routing]
     puts "route: $added delay cells added for the registers of [join $cts_port_hold_ports]"
     mark_port_hold_nets $cts_port_hold_ports 1
   }

@@ -134,8 +134,13 @@ foreach edge {fall rise} {
   }
 }
 set flop_count 0
+set spare_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
     continue
   }
   if {![dict exists $domain $inst]} {
@@ -310,7 +315,15 @@ foreach line [split [string trim [read $excluded]] \n] {
   }
 }
 close $excluded
+
+# list the spare flops, which are tied off and stay out of the chains
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spare_flops] {
+  puts $report "spare [[$inst getMaster] getName] [$inst getName]"
+}
 close $report
+if {[llength $spare_flops] > 0} {
+  puts "scan: [llength $spare_flops] spare flops left out of the chains"
+}
 
 # drive every scan enable through a buffer tree
 set scan_en [$block findBTerm scan_en]

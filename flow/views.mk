@@ -60,6 +60,20 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNER
 HANDOFF_REPORTS := $(HANDOFF_DIR)/pin_order.csv $(HANDOFF_DIR)/hold_buffers.rpt $(HANDOFF_DIR)/hold_buffer_groups.rst
 HANDOFF_FILES := $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_REPORTS)
 
+# A base with spare cells also hands off its routing guides, for a later metal-only fix, and the spare list.
+ifeq ($(SPARE_CELLS),1)
+HANDOFF_FILES += $(HANDOFF_DIR)/$(DESIGN_TOP).guide $(HANDOFF_DIR)/spare_cells.csv
+
+$(FINAL_DIR)/$(DESIGN_TOP).guide: $(call views_content,$(PHYSICAL_FLOW)/guides.tcl $(FINAL_DB))
+	$(PHYSICAL_ENV) FINAL_DIR=$(FINAL_DIR) GUIDES_FILE=$@ $(PNR) $(PHYSICAL_FLOW)/guides.tcl \
+		> $(FINAL_DIR)/logs/guides.log 2>&1 || { tail -n 5 $(FINAL_DIR)/logs/guides.log; exit 1; }
+	@grep '^guides: ' $(FINAL_DIR)/logs/guides.log
+
+$(HANDOFF_DIR)/spare_cells.csv: $(SPARE_DIR)/spare_cells.csv
+	@mkdir -p $(@D)
+	cp $< $@
+endif
+
 $(HANDOFF_DIR)/$(DESIGN_TOP).%: $(FINAL_DIR)/$(DESIGN_TOP).%
 	@mkdir -p $(@D)
 	cp $< $@

@@ -311,6 +311,7 @@ def check_pins(report, design, netlist, settings, planes):
 def read_chains(path):
     chains = []
     excluded = []
+    spares = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -326,9 +327,11 @@ def read_chains(path):
                                            "name": words[5]})
         elif words[0] == "excluded" and len(words) == 3:
             excluded.append(words[2])
+        elif words[0] == "spare" and len(words) == 3 and words[2].startswith("spare_"):
+            spares.append(words[2])
         else:
             raise layout_data.InputError(f"{path}:{number}: cannot read {line!r}")
-    return chains, excluded
+    return chains, excluded, spares
 
 
 class Connectivity:
@@ -380,7 +383,7 @@ class Connectivity:
         return None
 
 
-def check_scan(report, design, chains, excluded, directions, settings):
+def check_scan(report, design, chains, excluded, spares, directions, settings):
     count = settings["scan_chain_count"]
     lengths = [sum(1 for element in chain["elements"] if element["kind"] == "flop") for chain in chains]
     report.result("scan chain count", len(chains) == count and
@@ -396,7 +399,10 @@ def check_scan(report, design, chains, excluded, directions, settings):
                   f"{min(lengths)} to {max(lengths)} flops, spread {100 * spread:.1f}% of at most {100 * tolerance:.0f}%")
 
     chained = [element["name"] for chain in chains for element in chain["elements"] if element["kind"] == "flop"]
-    scan_flops = {name for name, component in design.components.items() if component["master"].startswith("SDF")}
+    scan_flops = {name for name, component in design.components.items()
+                  if component["master"].startswith("SDF") and not name.startswith("spare_")}
+    spare_flops = {name for name, component in design.components.items()
+                   if component["master"].startswith("SDF") and name.startswith("spare_")}
     plain = {name for name, component in design.components.items()
              if component["master"].startswith("DFF")}
     problems = []
@@ -405,10 +411,13 @@ def check_scan(report, design, chains, excluded, directions, settings):
     if set(chained) != scan_flops:
         problems.append(f"{len(scan_flops - set(chained))} scan flops left out, "
                         f"{len(set(chained) - scan_flops)} listed flops not in the layout")
+    if spare_flops != set(spares):
+        problems.append(f"{len(spare_flops ^ set(spares))} spare flops differ between the layout and the list")
     if plain != set(excluded):
         problems.append(f"plain flops {sorted(plain - set(excluded))[:3]} not listed as excluded")
     report.result("scan coverage", not problems,
                   f"{len(chained)} scan flops chained, {len(excluded)} synchronizer flops excluded"
+                  + (f", {len(spares)} spare flops left out" if spares else "")
                   if not problems else "; ".join(problems))
 
     order = []
@@ -516,14 +525,14 @@ def main():
         print(f"check_floorplan: reading {args.def_file}", flush=True)
         design = Def(args.def_file)
         netlist = layout_data.Netlist(args.netlist, args.top, sizes)
-        chains, excluded = read_chains(args.chains)
+        chains, excluded, spares = read_chains(args.chains)
 
         core = check_outline(report, design, settings)
         check_utilization(report, design, core, netlist, sizes, settings, macro_area)
         boxes = check_macros(report, design, core, sizes, settings)
         planes = check_columns(report, design, boxes, core, sizes, settings)
         pin_layers = check_pins(report, design, netlist, settings, planes)
-        check_scan(report, design, chains, excluded, directions, settings)
+        check_scan(report, design, chains, excluded, spares, directions, settings)
         check_layers(report, design, settings, pin_layers)
     except (layout_data.InputError, OSError, KeyError, ValueError, IndexError) as error:
         report.result("inputs", False, f"the check could not run: {error!r}")

@@ -41,8 +41,10 @@ def read_chains(path):
                                            "master": fields[4], "instance": fields[5]})
         elif fields[0] == "excluded" and len(fields) == 3:
             excluded.append({"master": fields[1], "instance": fields[2]})
+        elif fields[0] == "spare" and len(fields) == 3 and fields[2].startswith("spare_"):
+            excluded.append({"master": fields[1], "instance": fields[2]})
         else:
-            fail(f"{path}:{number} is not a chain, flop, lockup or excluded line: {line.strip()}")
+            fail(f"{path}:{number} is not a chain, flop, lockup, excluded or spare line: {line.strip()}")
     return chains, excluded
 
 
