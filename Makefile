@@ -37,6 +37,7 @@ include scripts/analysis.mk
 include eco/clamp_count/eco.mk
 include grade/1g25/grade.mk
 include spare/spare.mk
+include scripts/spare.mk
 endif
 
 .PHONY: synth equiv clean
@@ -89,14 +90,15 @@ own-checks:
 	done; \
 	if [ $$status -eq 0 ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL"; fi; exit $$status
 
-# Release 1.0, release 1.1 (the CLAMP_COUNT ECO on release 1.0's layout) and the 1.25 GHz grade, or those named
-# in SIGNOFF_DESIGNS. The layouts of release 1.0 and the grade are built side by side, then the designs are signed
-# off one at a time. Release 1.1's ECO is built during release 1.0's sign-off, and each design's own checks run
-# during the next sign-off, with their output in $(SIGNOFF_LOGS). ECO_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS pass
-# flags to the sign-off of release 1.1 and of the grade.
-SIGNOFF_DESIGNS ?= 1.0 1.1 1g25
+# Release 1.0, release 1.1 (the CLAMP_COUNT ECO on release 1.0's layout), the 1.25 GHz grade and the production
+# base, or those named in SIGNOFF_DESIGNS. The layouts of release 1.0, the grade and the base are built two at a
+# time, then the designs are signed off one at a time. Release 1.1's ECO is built during release 1.0's sign-off,
+# and each design's own checks run during the next sign-off, with their output in $(SIGNOFF_LOGS).
+# ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS and SPARE_SIGNOFF_FLAGS pass flags to the sign-off of release 1.1, the
+# grade and the base.
+SIGNOFF_DESIGNS ?= 1.0 1.1 1g25 spare
 SIGNOFF_BUILDS := $(if $(filter 1.0 1.1,$(SIGNOFF_DESIGNS)),release-1.0-build) \
-	$(if $(filter 1g25,$(SIGNOFF_DESIGNS)),grade-1g25-build)
+	$(if $(filter 1g25,$(SIGNOFF_DESIGNS)),grade-1g25-build) $(if $(filter spare,$(SIGNOFF_DESIGNS)),spare-build)
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 .PHONY: release-1.0-build release-1.0-signoff-run release-1.0-signoff
 
@@ -118,7 +120,7 @@ own_checks_behind = { $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).l
 
 signoff:
 	@for design in $(SIGNOFF_DESIGNS); do \
-		case $$design in 1.0|1.1|1g25) ;; *) echo "signoff: no design $$design, name 1.0, 1.1 or 1g25"; exit 1;; esac; \
+		case $$design in 1.0|1.1|1g25|spare) ;; *) echo "signoff: no design $$design, name 1.0, 1.1, 1g25 or spare"; exit 1;; esac; \
 	done
 	$(MAKE) --no-print-directory -j 2 $(SIGNOFF_BUILDS)
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
@@ -136,6 +138,8 @@ signoff:
 				$(call own_checks_behind,eco-clamp-count-checks) checks="$$checks eco-clamp-count-checks";; \
 			1g25) $(MAKE) --no-print-directory grade-1g25-signoff-run || status=1; \
 				$(call own_checks_behind,grade-1g25-checks) checks="$$checks grade-1g25-checks";; \
+			spare) $(MAKE) --no-print-directory spare-signoff-run || status=1; \
+				$(call own_checks_behind,spare-checks) checks="$$checks spare-checks";; \
 		esac; \
 	done; \
 	wait; \

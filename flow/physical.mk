@@ -281,6 +281,25 @@ $(SPARE_DIR)/spare_groups.png: $(call content,$(PHYSICAL_FLOW)/spare_picture.tcl
 		$(LAYOUT_VIEWER) $(PHYSICAL_FLOW)/spare_picture.tcl > $(SPARE_DIR)/logs/picture.log 2>&1
 	@grep '^picture: ' $(SPARE_DIR)/logs/picture.log
 
-.PHONY: spare-states
-spare-states: $(SPARE_STATES) $(SPARE_DIR)/spare_groups.png
+# the spare report on every stage, its figures from the last, and the spare list for the hand-off
+$(SPARE_DIR)/spare_report.rpt $(SPARE_DIR)/spare_cells.csv &: $(call content,scripts/spare_report.py $(SPARE_LIST) \
+		$(SPARE_STATES) $(FINAL_DIR)/$(DESIGN_TOP).def)
+	$(PYTHON) scripts/spare_report.py --list $(SPARE_LIST) --state $(SPARE_STATES) \
+		--def $(FINAL_DIR)/$(DESIGN_TOP).def --report $(SPARE_DIR)/spare_report.rpt --csv $(SPARE_DIR)/spare_cells.csv \
+		> $(SPARE_DIR)/logs/spare_report.log 2>&1 || { grep -E 'FAIL' $(SPARE_DIR)/logs/spare_report.log; exit 1; }
+	@tail -n 2 $(SPARE_DIR)/logs/spare_report.log
+
+# the same report through placement alone, for CI
+SPARE_PLACED_STATES := $(filter %/state_4_place_initial.txt %/state_5_scan_stitch.txt %/state_6_place.txt,$(SPARE_STATES))
+
+$(SPARE_DIR)/spare_report_placed.rpt: $(call content,scripts/spare_report.py $(SPARE_LIST) $(SPARE_PLACED_STATES) \
+		$(PLACE_DIR)/placed.def)
+	$(PYTHON) scripts/spare_report.py --list $(SPARE_LIST) --state $(SPARE_PLACED_STATES) --def $(PLACE_DIR)/placed.def \
+		--report $@ > $(SPARE_DIR)/logs/spare_report_placed.log 2>&1 \
+		|| { grep -E 'FAIL' $(SPARE_DIR)/logs/spare_report_placed.log; exit 1; }
+	@tail -n 2 $(SPARE_DIR)/logs/spare_report_placed.log
+
+.PHONY: spare-cells spare-placed
+spare-cells: $(SPARE_DIR)/spare_report.rpt $(SPARE_DIR)/spare_groups.png
+spare-placed: $(SPARE_DIR)/spare_report_placed.rpt
 endif

@@ -40,6 +40,10 @@ check eco-function bash -c 'make eco-clamp-count-src && python3 -m pytest -q bui
 check grade-function signoff run signoff/coua_eqa_1g25.toml --only lock,design,bench -j 6 --out build/signoff/ci-grade-function
 check grade-placement make grade-1g25-place grade-1g25-check-floorplan
 
+# The production base: synthesis, spare insertion and placement, with the supply gate, floorplan and scan
+# targets and the spare report through placement
+check spare-placement make spare-placement-checks
+
 # Synthesis and the flow through placement, with its gate
 check synthesis make synth
 check placement make place

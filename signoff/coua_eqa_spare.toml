@@ -61,10 +61,12 @@ what = "unread_input"
 names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no register of the map has bits 31 to 28, so the slave never reads them"
 
+# Spare cells have every input tied low and every output open, so the structure check finds no constant output
+# on them; their latches are the only finding.
 [[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells are the block's reserve for metal-only fixes; every input is tied low and every output left open until a fix uses the cell"
+what = "latch"
+names = ["spare_*_dll"]
+reason = "spare lockup latches of the port band and pin channel groups, tied off until a metal-only fix stitches a spare flop across the clk_rx to clk_core boundary"
 
 # clock-domain crossings
 [[crossing]]
@@ -126,7 +128,7 @@ needs = ["build/spare/final/coua_eqa.v", "build/spare/place/scan_chains.txt"]
 [[fault]]
 name = "spare_moved"
 build = "python3 tests/faults/move_spare.py build/spare/final/coua_eqa.def"
-command = "make spare-report"
+command = "make spare-report-final"
 says = "spare_report: FAIL"
 needs = ["build/spare/final/coua_eqa.def", "build/spare/place/spare_cells.txt", "build/spare/spare_report/state_11_eco.txt"]
 

@@ -45,4 +45,62 @@ spare-%: spare-prepare
 
 # layout, views, hand-off folder and spare report of the base
 spare-build: spare-prepare
-	$(SPARE_MAKE) -j 1 synth final views spare-states
+	$(SPARE_MAKE) -j 1 synth final views spare-cells
+
+# placement of the base with its supply gate, floorplan and scan checks and the spare report so far, for CI
+.PHONY: spare-placement-checks
+
+spare-placement-checks: spare-prepare
+	$(SPARE_MAKE) place check-placement check-floorplan spare-placed
+
+# the spare report on every stage's state, the final DEF and the picture
+.PHONY: spare-report spare-report-final
+
+spare-report: spare-prepare
+	$(SPARE_MAKE) spare-cells
+
+# the report on the final state and DEF alone, as built
+spare-report-final:
+	$(PYTHON) scripts/spare_report.py --list $(SPARE_BUILD)/place/spare_cells.txt \
+		--state $(SPARE_BUILD)/spare_report/state_11_eco.txt --def $(SPARE_BUILD)/final/$(DESIGN_TOP).def \
+		--report $(SPARE_BUILD)/spare_report/spare_report_final.rpt
+
+# The base must drop into release 1.1's slot, so its LEF pins equal release 1.1's in name, layer and place.
+.PHONY: spare-check-lef-pins
+
+spare-check-lef-pins:
+	@test -s $(ECO_DIR)/handoff/$(DESIGN_TOP).lef || $(MAKE) --no-print-directory eco-clamp-count-views
+	$(PYTHON) scripts/compare_lef_pins.py --reference $(ECO_DIR)/handoff/$(DESIGN_TOP).lef \
+		--lef $(SPARE_BUILD)/handoff/$(DESIGN_TOP).lef
+
+# the project's own checks on the base's layout
+# The bench with its range checks, from reset and from all ones, runs on release 1.1's patched RTL at the
+# release's core period, which the base shares.
+SPARE_CHECKS := check-floorplan check-layout hold-buffer-groups check-views check-models check-handoff-sdc scan-shift \
+	reset-sim spare-cells
+
+.PHONY: spare-checks spare-signoff-run spare-signoff
+
+spare-checks: spare-prepare
+	@status=0; for target in $(SPARE_CHECKS); do \
+		echo "spare-checks: $$target"; \
+		$(SPARE_MAKE) $$target || { echo "spare-checks: $$target FAIL"; status=1; }; \
+	done; \
+	for target in spare-check-lef-pins spare-report-faults eco-clamp-count-bench-checks eco-clamp-count-bench-ones; do \
+		echo "spare-checks: $$target"; \
+		$(MAKE) --no-print-directory $$target || { echo "spare-checks: $$target FAIL"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "spare-checks: PASS"; else echo "spare-checks: FAIL"; fi; exit $$status
+
+# sign-off of the base, then the own checks
+# SPARE_SIGNOFF_FLAGS=--record renews its rows of runs/signoff.csv, --release applies the release bars.
+SPARE_SIGNOFF_FLAGS ?=
+
+spare-signoff-run: spare-build
+	signoff run signoff/coua_eqa_spare.toml -j 8 $(SPARE_SIGNOFF_FLAGS) --out $(SPARE_BUILD)/signoff
+
+spare-signoff: spare-build
+	@status=0; \
+	$(MAKE) --no-print-directory spare-signoff-run || status=1; \
+	$(MAKE) --no-print-directory spare-checks || status=1; \
+	exit $$status
