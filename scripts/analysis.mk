@@ -64,6 +64,12 @@ MODEL_DERATE := 0.05
 MODEL_TOLERANCE_PS := 1
 MODEL_TOLERANCE_PCT := 1
 
+# comparison of the models in a folder with the flat figures, to a report
+model_judge = $(PYTHON) scripts/model_compare.py \
+	$(foreach corner,$(MODEL_CORNERS),--corner $(corner)=$(1)/$(DESIGN_TOP)_$(corner).lib=$(MODELS_DIR)/flat_$(corner).csv) \
+	--load $(MODEL_LOAD) --derate $(MODEL_DERATE) --tolerance-ps $(MODEL_TOLERANCE_PS) \
+	--tolerance-pct $(MODEL_TOLERANCE_PCT) --report $(2)
+
 model_session = $(CHECK_ENV) MODEL_CORNER=$(1) MODEL_LOAD=$(MODEL_LOAD) VIEWS_SDC=$(MODEL_SDC) \
 	MODEL_INPUT_LOADS=$(MODELS_DIR)/input_loads_$(1).csv MODEL_TABLE=$(MODELS_DIR)/flat_$(1).csv \
 	$(PNR) scripts/model_compare.tcl > $(MODELS_DIR)/logs/flat_$(1).log 2>&1 && touch $(MODELS_DIR)/$(1).done &
@@ -90,8 +96,51 @@ check-models:
 		fi; \
 	done; \
 	[ $$failed -eq 0 ] && \
-	$(PYTHON) scripts/model_compare.py \
-		$(foreach corner,$(MODEL_CORNERS),--corner $(corner)=$(MODEL_VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib=$(MODELS_DIR)/flat_$(corner).csv) \
-		--load $(MODEL_LOAD) --derate $(MODEL_DERATE) --tolerance-ps $(MODEL_TOLERANCE_PS) \
-		--tolerance-pct $(MODEL_TOLERANCE_PCT) --report $(MODELS_DIR)/model_compare.rpt && \
+	$(call model_judge,$(MODEL_VIEWS_DIR),$(MODELS_DIR)/model_compare.rpt) && \
 	echo "model_compare: done in $$(( $$(date +%s) - start )) s"
+
+# planted fault: one arc of one model shifted, judged against the flat figures of the last check-models
+# The flat side reads nothing of the model but its load axes, which the shift leaves alone, so its figures stand.
+MODEL_PLANTED_DIR := $(MODELS_DIR)/planted
+MODEL_PLANTED_CORNER := SS
+MODEL_PLANTED_PIN := cfg_arready
+MODEL_PLANTED_KIND := min
+MODEL_PLANTED_TRANSITION := fall
+MODEL_PLANTED_SHIFT_PS := -5
+MODEL_PLANTED_PROBLEM := problem: $(MODEL_PLANTED_CORNER) $(MODEL_PLANTED_PIN) $(MODEL_PLANTED_KIND) $(MODEL_PLANTED_TRANSITION):
+
+.PHONY: check-models-planted
+
+check-models-planted:
+	@for corner in $(MODEL_CORNERS); do \
+		if [ ! -e $(MODELS_DIR)/$$corner.done ] || [ ! -s $(MODELS_DIR)/flat_$$corner.csv ]; then \
+			echo "model_planted: FAIL, no $$corner flat figures in $(MODELS_DIR), run make check-models first"; exit 1; \
+		fi; \
+	done
+	@rm -rf $(MODEL_PLANTED_DIR)
+	@mkdir -p $(MODEL_PLANTED_DIR)
+	@echo "model_planted: clean models against the flat figures in $(MODELS_DIR)"
+	@$(call model_judge,$(MODEL_VIEWS_DIR),$(MODEL_PLANTED_DIR)/clean.rpt) > $(MODEL_PLANTED_DIR)/clean.log 2>&1 \
+		|| { tail -n 5 $(MODEL_PLANTED_DIR)/clean.log; echo "model_planted: FAIL, the clean models do not pass"; exit 1; }
+	@grep -h 'model_compare: PASS' $(MODEL_PLANTED_DIR)/clean.log
+	@for corner in $(MODEL_CORNERS); do \
+		if [ $$corner = $(MODEL_PLANTED_CORNER) ]; then \
+			$(PYTHON) scripts/model_shift_arc.py --model $(MODEL_VIEWS_DIR)/$(DESIGN_TOP)_$$corner.lib \
+				--pin $(MODEL_PLANTED_PIN) --kind $(MODEL_PLANTED_KIND) --transition $(MODEL_PLANTED_TRANSITION) \
+				--shift-ps $(MODEL_PLANTED_SHIFT_PS) --load $(MODEL_LOAD) --out $(MODEL_PLANTED_DIR)/$(DESIGN_TOP)_$$corner.lib \
+				|| exit 1; \
+		else \
+			cp $(MODEL_VIEWS_DIR)/$(DESIGN_TOP)_$$corner.lib $(MODEL_PLANTED_DIR)/; \
+		fi; \
+	done
+	@status=0; \
+	$(call model_judge,$(MODEL_PLANTED_DIR),$(MODEL_PLANTED_DIR)/model_compare.rpt) > $(MODEL_PLANTED_DIR)/model_compare.log 2>&1 \
+		|| status=$$?; \
+	grep -h '^problem: ' $(MODEL_PLANTED_DIR)/model_compare.rpt | sed 's/^/model_planted: /'; \
+	problems=$$(grep -c '^problem: ' $(MODEL_PLANTED_DIR)/model_compare.rpt); \
+	if [ $$status -eq 1 ] && [ "$$problems" = 1 ] && grep -q '^$(MODEL_PLANTED_PROBLEM) ' $(MODEL_PLANTED_DIR)/model_compare.rpt; then \
+		echo "model_planted: PASS, the check fails on the shifted arc alone"; \
+	else \
+		tail -n 5 $(MODEL_PLANTED_DIR)/model_compare.log; \
+		echo "model_planted: FAIL, exit status $$status and $$problems problems, where one on the shifted arc was due"; exit 1; \
+	fi

@@ -100,6 +100,11 @@ foreach {group patterns clock} $input_groups {
 # time the outputs at the constraints' load
 set_load $load [all_outputs]
 
+# Time the outputs without reconvergence credit, because the model holds arrivals and no slack. The output delays
+# name a register clock pin as reference, so a path from a register on that branch of the tree gets more credit,
+# and the path of least slack need not be the earliest or latest one (cfg_arready on the 1.25 GHz grade).
+set ::sta_crpr_enabled 0
+
 # clock port to output pin, latest and earliest
 # Every output is launched on the first rising edge of its clock at time 0, so its arrival is the delay from the
 # clock port; a generated clock's arrival counts from its master's port.
@@ -117,6 +122,13 @@ foreach {group patterns} $output_groups {
         set value [get_property $path arrival]
         if {[sta::time_sta_ui [lindex [$clock waveform] 0]] != 0 || $value < 0 || $value >= [get_property $clock period]} {
           error "model_compare: FAIL, $name is not launched on the first edge of [get_name $clock]"
+        }
+
+        # check that the path found is the extreme arrival at the port, as the model writer takes it
+        set extreme [get_property $port arrival_${kind}_$transition]
+        if {abs($extreme - $value) > 0.001} {
+          error "model_compare: FAIL, $name $kind $transition arrives at [format %.3f $extreme] ps, where its path\
+            of least slack gives [format %.3f $value] ps"
         }
         puts $table [join [list $group $name [get_name $clock] $kind $transition [format %.3f $value] {} {}] ,]
         incr arcs

@@ -118,8 +118,14 @@ command = "make grade-1g25-scan-shift"
 says = "chains do not shift"
 needs = ["build/grade_1g25/final/coua_eqa.v", "build/grade_1g25/place/scan_chains.txt"]
 
-# release 1.0's model_arc_shift fault is left out: make grade-1g25-check-models already fails on the clean grade
-# layout (the cfg_arready row of tb/pending), so a planted arc shift could not turn a passing check into a failing one
+[[fault]]
+name = "model_arc_shift"
+patch = "tests/faults/model_arc_shift.patch"
+build = "make grade-1g25-views"
+command = "make grade-1g25-check-models"
+says = "dsp_coef[5] min rise"
+needs = ["build/grade_1g25/final/coua_eqa.odb", "build/grade_1g25/final/coua_eqa.v", "build/grade_1g25/final/coua_eqa.spef"]
+release = true
 
 [[fault]]
 name = "handoff_sdc_unconstrained"
