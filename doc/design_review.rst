@@ -255,3 +255,68 @@ function, and the locked bench runs unchanged at the 800 ps core period.
      - low
      - 2.0 mW per macro, as the specification gives it.
      - sign-off ``ir`` of the grade
+
+
+Release 1.3: production base with spare cells
+---------------------------------------------
+
+The plan of the production base was reviewed once against the requirements and the
+plan alone, for faults in ordinary operation of the flow, at mode changes and limits,
+and against the budgets. The group's area, the spare share of the cell area and the
+utilization that the spares add were found sound. The base changes no RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix now in the specification
+     - Test or run
+   * - S1
+     - The spare flops are ``SDFHx1``, and the scan stitch takes every SDF flop after
+       the first placement. Marked dont_touch, they stop the stitch on a refused SI or
+       SE connection; unmarked, about 16 join each chain with a tied clock and no
+       chain shifts; skipped without a list, the chain check finds 158 scan flops in no
+       chain.
+     - high
+     - Every flop query of the flow and the checks leaves ``spare_*`` out, and the
+       chain list names the spare flops beside the reset synchronizer flops.
+     - ``make spare-check-floorplan`` (8 chains of 1,222 to 1,223 flops, 158 spare
+       flops left out) in CI and in the base's own checks; ``make spare-scan-shift``
+       through all eight chains on the final netlist
+   * - S2
+     - The supply connection skips dont_touch cells, so spares marked before it keep
+       VDD and VSS open, and the clock tree builder stops on a dont_touch flop.
+     - high
+     - Supplies and ties are connected first, then dont_touch is set on gates,
+       buffers and ties only; flops and latches are held by their fixed status; each
+       stage's spare state is checked.
+     - the spare report on all eight stages and the final DEF (``make spare-report``);
+       CI's supply gate (``make spare-check-placement``); sign-off ``grid`` and
+       ``placement``
+   * - S3
+     - Most leaf nets are gated, so a fix that clocks a spare flop from the nearest
+       leaf loads only while that gate is open, and its equivalence fails.
+     - medium
+     - The spare report lists the nearest ungated leaf of each domain per group and
+       its distance, and a fix clocks its flop from that leaf.
+     - the leaf table of ``build/spare/spare_report/spare_report.rpt``
+   * - S4
+     - A spare flop stitched before a falling-edge head flop, or across ``clk_rx`` and
+       ``clk_core`` without a lockup latch, loses a bit in shift or fails ``shift``
+       hold at FF with only two ``BUFx2`` in reach.
+     - medium
+     - Stitch only between two rising-edge flops of the same domain; one ``HB2xp67``
+       in every group and a ``DLLx1`` in the port band and pin channel groups;
+       otherwise the flop stays out of the chains and is listed.
+     - the group contents in the spare report (23 ``DLLx1``, 79 ``HB2xp67``); the
+       stitch itself is for the later fix to test
+   * - S5
+     - 64 groups on the plan's strips reach exactly 15 um with no room, so keeping off
+       the pin rows, a wider channel or a taller core pushes the largest distance past
+       15 um.
+     - medium
+     - The grid is sized from the measured placeable strips (79 groups, 14.2 um at
+       most from any placeable point to a group centre).
+     - the spare report's largest and mean distance on every stage and the final DEF

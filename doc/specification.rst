@@ -578,3 +578,175 @@ registers is planned from the need in ``shift`` at SS, up to 27.1 ps, which is a
 The grade closed without an RTL change: every path class that run 019 found failing
 had at least +43 ps at placement once synthesized at 800 ps, and the routed grade has
 +61.7 ps at SS (``runs/010_speed_grade.rst``).
+
+
+Production base with spare cells
+--------------------------------
+
+Release 1.3 is the production base, ``coua_eqa_spare``: release 1.1's function at
+1.0625 GHz, laid out again with spare cells over every standard-cell region, so that a
+later fix can be made in metal alone. None of releases 1.0 to 1.2 has spares, so any fix
+to them changes the base layers. The base is signed off against the release's limits
+(``signoff/coua_eqa.limits.toml``) with release 1.1's patched RTL and the release's
+constraints. Its outline, macro slots, pin order, power grid and clock structure are
+release 1.0's, and its LEF pins equal release 1.1's, so it drops into the same slot.
+Unlike release 1.1, which is an ECO database read back from DEF, the base keeps its
+global-routing guides, and the hand-off carries them for the fix.
+
+Spare groups
+~~~~~~~~~~~~
+
+A metal-only change can reconnect cells but cannot add, move or resize them. Likely
+fixes are in control logic and at the port registers, so each group holds flops and
+small gates rather than datapath cells. All cells are LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - a new or retimed register, the design's scan flop
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - general logic
+   * - ``INVx1``
+     - 2
+     - polarity
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - a mux or an and-or term
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - compare, parity, count
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - enables with drive
+   * - ``BUFx2``
+     - 2
+     - drive, or a repaired hold path
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the group's tie-off, and constants for a fix
+   * - ``HB2xp67``
+     - 1
+     - hold delay for a stitched spare flop in ``shift``
+   * - ``DLLx1``
+     - 1, port band and pin channel groups only
+     - lockup latch where a chain must cross from ``clk_rx`` to ``clk_core``
+
+A group is 23 cells (24 with the latch), 2.76 um2, packed into four rows of about
+3.8 um with one free site between cells for pin access. Cells are named
+``spare_<group>_<cell>`` (for example ``spare_g31_nand2_1``), and groups ``g00`` up.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+Every standard cell must lie within 15 um (Manhattan) of a spare group, measured from
+the cell's centre to the group's bounding box. ``flow/spare_grid.py`` sizes the grid
+from the placeable strips that the floorplan gives, so the grid follows the floorplan
+rather than a fixed count. The strips are the port band, the pin channel and the core
+region, with the macro halos taken out, and the short ends above and below each macro
+column. In each strip it takes the fewest rows and columns, straight or staggered, that
+bring every placeable point within 14.5 um of a group centre. The 0.5 um below the limit
+leaves room for the group's own size and for cells that legalization shifts. Group
+centres keep 2 um off the die edges, where the port buffers and pins stand, and the
+groups avoid the tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Width (um)
+     - Grid
+     - Groups
+   * - Port band
+     - 7.1
+     - one column
+     - 9
+   * - Pin channel
+     - 14.3
+     - one column
+     - 14
+   * - Core region
+     - 53.8
+     - four columns
+     - 52
+   * - Ends of the macro columns
+     - 10.4 by 8.7
+     - one group each
+     - 4
+
+That gives 79 groups, 1,840 cells and 222.7 um2, 2.8% of the standard-cell area. The
+largest distance from a placeable point to a group centre is 14.2 um. The ends of the
+macro columns need groups of their own, because the nearest port band and pin channel
+groups are more than 15 um from the corners below and above the macros.
+
+Insertion, tie-off and keeping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups are inserted after the power grid and before the first global placement
+(``flow/spare_cells.tcl``), placed on the grid and fixed (``FIRM``), so that the placer
+and every later legalization work around them. Every input of a group, the flops' clock
+pins included, is tied low through the group's ``TIELOx1`` on the net
+``spare_<group>_tie_lo``, and every output is left open. The supplies are connected
+first, and only then are the gates, buffers and tie cells marked dont_touch, because the
+supply connection skips dont_touch cells. The flops and latches stay free of
+dont_touch, because the clock tree builder stops on a dont_touch flop, and their fixed
+status keeps them in place. The tie nets are marked dont_touch too, so that repair never
+buffers them.
+
+A tied-low flop holds a constant, is not a clock tree sink and is in no scan chain.
+Every flop query of the flow and of the checks leaves ``spare_*`` out: the scan stitch,
+the chain check, the scan shift simulation and the clock tree's sink searches, which
+follow clock nets and never reach a tie net. The chain list names the 158 spare flops
+beside the reset synchronizer flops, and the eight chains keep 1,222 to 1,223 flops.
+
+After every stage (first placement, scan stitch, placement, clock tree, global route,
+detailed route, fill and the closure ECO), ``flow/spare_state.tcl`` writes each spare's
+place, status, dont_touch and pin connections from the stage's database, and
+``scripts/spare_report.py`` requires every spare present at the place where it was
+inserted, fixed, powered on ``VDD`` and ``VSS``, tied and open, and checks the final
+DEF the same way.
+
+What a metal-only fix may change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix may rewire spare cells and release nets on the metal and via layers, and clear
+dont_touch on the spares that it uses. It may not add, remove, move or resize a cell,
+fill included, so sign-off's ``[frozen]`` table keeps ``base_layers``. A fix that
+leaves a spare flop's tie-off in place keeps that flop out of the chains.
+
+Most clock leaf nets are gated, so a spare flop must not take the nearest leaf. The
+spare report gives, for each group, the nearest ungated leaf of each domain and its
+distance, and a fix clocks its flop from that leaf. Ungated leaves are few outside
+``clk_core`` (23 of ``clk_rx`` and 11 of ``clk_cfg`` among 336 leaves), so a ``clk_rx``
+or ``clk_cfg`` flop may need a long clock wire, whose delay the fix must time. A spare
+flop is stitched into a chain only between two rising-edge flops of its own domain,
+where possible on the same leaf, with the group's ``HB2xp67`` where ``shift`` hold at
+FF needs it, and across the ``clk_rx`` to ``clk_core`` boundary only through a spare
+``DLLx1`` as lockup latch. Where no such place is in reach, the flop stays out of the
+chains and the fix lists it.
+
+Counting cells
+~~~~~~~~~~~~~~
+
+The spares are the block's ECO reserve, not part of its function. The planned size of
+about 50,000 instances is the function's count, so placed cells are given with and
+without the spares. Cell area, utilization and power are given with the spares in, and
+the spare share beside them. Tied-off spares only leak.
+
+Hold plan and margins
+~~~~~~~~~~~~~~~~~~~~~
+
+The base takes over the grade's hold plan. Input ports are buffered at their pins
+before hold repair, so that the repair counts the buffers' delay, and each DSP input
+port register is given the smallest delay cell (``HB1xp67`` to ``HB4xp67``) that meets
+3 ps in both modes at SS, TT and FF. The general hold repair keeps the release's 5 ps
+margin at the clock tree and on global routes. The port cells take the smaller margin
+because their need is set by the port budget in ``shift`` at SS, and a 5 ps margin
+would move most registers to the next cell size, which the area target of half of
+release 1.0's 102.6 um2 does not allow. Detailed routing takes up to about 2 ps of the
+repair margins back, so the routed hold margins are smaller than the repair margins.
