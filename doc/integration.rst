@@ -56,9 +56,42 @@ Sign-off of the grade (run 024) gives these worst slacks on its extracted layout
      - +733.1 / +753.1 / +763.5 ps
      - +9.4 / +6.5 / +5.9 ps
 
-The grade's timing models give the earliest fall of ``cfg_arready`` up to 5.0 ps
-before flat timing (see the models below), so hold at the top is slightly pessimistic
-there.
+The grade's timing models agree with flat timing within 0.84 ps on every judged arc
+(see the models below).
+
+Production base
+---------------
+
+Release 1.3 is the production base, ``coua_eqa_spare``: release 1.1's function at
+release 1.0's clocks (``clk_core`` at 1.0625 GHz), laid out again at release 1.0's
+outline, macro slots, power grid and clock structure, with 79 groups of spare cells
+spread over every standard-cell region for later metal-only fixes. Every LEF pin has
+release 1.1's name, layer and position, so the base drops into release 1.1's slot and
+your floorplan stands. ``make spare-views`` builds its folder in
+``build/spare/handoff``, with the files described below and two more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/spare/handoff``
+     - Contents
+   * - ``coua_eqa.guide``
+     - global-routing guides of the final database, which a metal-only fix reroutes
+       against
+   * - ``spare_cells.csv``
+     - every spare cell with its group, region, master, lower-left corner (um) and
+       orientation; also committed as ``doc/handoff/spare_cells.csv``
+
+The spare cells are LVT ``SDFHx1``, ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AOI22x1``,
+``OAI22x1``, ``XOR2x1``, ``XNOR2x1``, ``AND2x2``, ``OR2x2``, ``BUFx2``, ``TIELOx1``,
+``TIEHIx1``, ``HB2xp67`` and, in the 23 groups of the port band and pin channel,
+``DLLx1``. They are named ``spare_<group>_<cell>``, have every input tied low through
+their group's ``TIELOx1``, every output open, and are fixed in place. They draw only
+leakage. Your own checks of the block see them as unloaded logic: sign-off's structure
+check finds no constant output on them and lists the 23 latches.
+
+The base is a new place and route, so its clock insertion, hold buffers, timing
+models and power are its own. Figures of the base come from run 027.
 
 Hand-off views
 --------------
@@ -441,10 +474,12 @@ out the following, which you must add or allow for:
 - Shift mode. There are no ``scan_clk`` arcs, and each ``scan_in`` arc is the
   functional 941.1 ps bound turned into a setup check against the chain head's clock.
 
-In the grade every port group agrees within 0.84 ps but the AXI outputs: the earliest
-fall of ``cfg_arready`` is 5.0 ps early at SS and 3.1 ps early at FF in the models, more
-than the 1 ps or 1% the project's check allows. The models are early there, so your
-hold check at that port is pessimistic by as much.
+The flat side times the outputs without reconvergence credit, because a model holds
+arrivals and no slack. The AXI output delays name ``u_cfg_axi.arready``'s clock pin as
+reference, so with the credit the path of least hold slack at ``cfg_arready`` starts at
+``u_cfg_axi.output_enable`` and arrives 4.7 ps later at SS than the earliest path, from
+``arready`` itself, which the model gives. In the grade every judged arc agrees within
+0.84 ps and in the production base within 0.86 ps.
 
 SRAM estimates
 --------------

@@ -748,5 +748,8 @@ port register is given the smallest delay cell (``HB1xp67`` to ``HB4xp67``) that
 margin at the clock tree and on global routes. The port cells take the smaller margin
 because their need is set by the port budget in ``shift`` at SS, and a 5 ps margin
 would move most registers to the next cell size, which the area target of half of
-release 1.0's 102.6 um2 does not allow. Detailed routing takes up to about 2 ps of the
-repair margins back, so the routed hold margins are smaller than the repair margins.
+release 1.0's 102.6 um2 does not allow. The thinnest routed hold margins are therefore
+at the DSP input port registers in ``shift`` (+3.9 ps at TT by the project's own script
+in run 026, against +2.6 ps in the grade). ``scan_clk`` reaches the registers within
+338 ps at SS, 12 ps under its 350 ps limit, because the base keeps release 1.0's clock
+structure and its functional trees of about 245 ps.

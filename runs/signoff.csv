@@ -53,3 +53,21 @@ coua_eqa_clamp_count,setup_slack_ns,0.061058
 coua_eqa_clamp_count,synth_cells,42545
 coua_eqa_clamp_count,timed_endpoints,41595
 coua_eqa_clamp_count,wire_length_um,378072
+coua_eqa_spare,bench_commit_edges_max,3
+coua_eqa_spare,bench_cycles,133
+coua_eqa_spare,bench_iterations,16
+coua_eqa_spare,bench_snapshot_cycles,133
+coua_eqa_spare,bench_trigger_to_row0_cycles,1
+coua_eqa_spare,cell_area_um2,7920.47
+coua_eqa_spare,core_area_um2,18374.4
+coua_eqa_spare,die_area_um2,18790.8
+coua_eqa_spare,excepted_endpoints,818
+coua_eqa_spare,exceptions,30
+coua_eqa_spare,hold_slack_ns,0.005188
+coua_eqa_spare,max_delays_ns,1.2411
+coua_eqa_spare,period_ns,0.9411
+coua_eqa_spare,power_mw,88.8863
+coua_eqa_spare,setup_slack_ns,0.045905
+coua_eqa_spare,synth_cells,42545
+coua_eqa_spare,timed_endpoints,41595
+coua_eqa_spare,wire_length_um,381274
