@@ -320,3 +320,35 @@ utilization that the spares add were found sound. The base changes no RTL.
      - The grid is sized from the measured placeable strips (79 groups, 14.2 um at
        most from any placeable point to a group centre).
      - the spare report's largest and mean distance on every stage and the final DEF
+
+Release 1.2 was reviewed after its hand-off, against its records. The review found two
+points, which release 1.3 answers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The grade's timing models give the earliest fall of ``cfg_arready`` 5.0 ps
+       before flat timing, and the cause was not traced.
+     - medium
+     - Traced: the check's flat side took the path of least hold slack, which the
+       reconvergence credit of the reference pin moves to ``u_cfg_axi.output_enable``,
+       where the model writer takes the earliest arrival, from ``u_cfg_axi.arready``.
+       The flat side now times outputs without the credit and stops if a path's
+       arrival differs from the port's.
+     - ``make grade-1g25-check-models`` (0.84 ps), ``make check-models`` on releases
+       1.0 and 1.1 (figures unchanged), ``make check-models-planted`` (fails on a
+       model with that arc shifted by -5 ps); ``runs/011_production_base.rst``
+   * - M2
+     - The grade's margins are thin (TT hold in ``shift`` +2.6 ps, ``scan_clk``
+       insertion 345 of 350 ps at SS).
+     - low
+     - The base keeps the release's 5 ps for the general hold repair and 3 ps for the
+       DSP port cells, with the reason in the specification.
+     - the base's TT hold (+3.9 ps in ``shift``, at the DSP port registers) and
+       ``scan_clk`` insertion (338 ps at SS) in ``runs/011_production_base.rst``

@@ -91,7 +91,31 @@ leakage. Your own checks of the block see them as unloaded logic: sign-off's str
 check finds no constant output on them and lists the 23 latches.
 
 The base is a new place and route, so its clock insertion, hold buffers, timing
-models and power are its own. Figures of the base come from run 027.
+models and power are its own. Sign-off of the base (run 027) gives these worst slacks
+on its extracted layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - ``func``
+     - +45.9 / +201.0 / +225.1 ps
+     - +19.9 / +12.6 / +6.6 ps
+   * - ``shift``
+     - +802.4 / +831.7 / +846.4 ps
+     - +7.7 / +5.2 / +5.3 ps
+
+Its clock trees at SS (run 026, ``scripts/clock_report.tcl``) reach the registers of
+``clk_rx`` within 231 to 281 ps (49.6 ps of skew), of ``clk_core`` within 236 to
+260 ps (24.6 ps) and of ``clk_cfg`` within 238 to 245 ps (6.6 ps), and ``scan_clk``
+within 286 to 338 ps in ``shift`` (51.6 ps). Hold buffers are 1.81% of the cell area
+(2,145 cells, 143.1 um2), of which the DSP input port registers take 640 cells and
+46.99 um2, one delay cell each (``doc/handoff/hold_buffer_groups_spare.rst``). Power on
+the workload at TT is 88.9 mW, of which 72.5 mW is the SRAMs' and 1.9 uW the spares'
+leakage, and the static drop is 0.83% on VDD and 1.08% on VSS. Its timing models agree
+with flat timing within 0.86 ps.
 
 Hand-off views
 --------------
