@@ -679,8 +679,9 @@ groups avoid the tap cells.
      - one group each
      - 4
 
-That gives 79 groups, 1,840 cells and 222.7 um2, 2.8% of the standard-cell area. The
-largest distance from a placeable point to a group centre is 14.2 um. The ends of the
+That gives 79 groups, 1,840 cells and 222.7 um2, 2.8% of the standard-cell area (run
+026). The largest distance from a placeable point to a group centre is 14.2 um, and
+from a placed cell to its nearest group 11.85 um. The ends of the
 macro columns need groups of their own, because the nearest port band and pin channel
 groups are more than 15 um from the corners below and above the macros.
 
@@ -702,7 +703,8 @@ A tied-low flop holds a constant, is not a clock tree sink and is in no scan cha
 Every flop query of the flow and of the checks leaves ``spare_*`` out: the scan stitch,
 the chain check, the scan shift simulation and the clock tree's sink searches, which
 follow clock nets and never reach a tie net. The chain list names the 158 spare flops
-beside the reset synchronizer flops, and the eight chains keep 1,222 to 1,223 flops.
+beside the reset synchronizer flops, and the eight chains keep 1,222 to 1,223 flops
+(run 026).
 
 After every stage (first placement, scan stitch, placement, clock tree, global route,
 detailed route, fill and the closure ECO), ``flow/spare_state.tcl`` writes each spare's
@@ -722,7 +724,7 @@ leaves a spare flop's tie-off in place keeps that flop out of the chains.
 Most clock leaf nets are gated, so a spare flop must not take the nearest leaf. The
 spare report gives, for each group, the nearest ungated leaf of each domain and its
 distance, and a fix clocks its flop from that leaf. Ungated leaves are few outside
-``clk_core`` (23 of ``clk_rx`` and 11 of ``clk_cfg`` among 336 leaves), so a ``clk_rx``
+``clk_core`` (23 of ``clk_rx`` and 11 of ``clk_cfg`` among 336 leaves in run 026), so a ``clk_rx``
 or ``clk_cfg`` flop may need a long clock wire, whose delay the fix must time. A spare
 flop is stitched into a chain only between two rising-edge flops of its own domain,
 where possible on the same leaf, with the group's ``HB2xp67`` where ``shift`` hold at
@@ -751,5 +753,5 @@ would move most registers to the next cell size, which the area target of half o
 release 1.0's 102.6 um2 does not allow. The thinnest routed hold margins are therefore
 at the DSP input port registers in ``shift`` (+3.9 ps at TT by the project's own script
 in run 026, against +2.6 ps in the grade). ``scan_clk`` reaches the registers within
-338 ps at SS, 12 ps under its 350 ps limit, because the base keeps release 1.0's clock
+338 ps at SS in run 026, 12 ps under its 350 ps limit, because the base keeps release 1.0's clock
 structure and its functional trees of about 245 ps.
