@@ -96,6 +96,38 @@ The model check of run 026 was repeated with the corrected flat side (see below)
 passes at 0.86 ps, and ``make spare-check-models-planted`` fails it on a model whose
 earliest fall of ``cfg_arready`` is shifted by -5 ps.
 
+Run 028: release 1.3 from a fresh clone
+---------------------------------------
+
+Run 028 cloned commit ``81b6eed`` into an empty folder beside the locked limits and ran
+``make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release
+GRADE_SIGNOFF_FLAGS=--release SPARE_SIGNOFF_FLAGS=--release``, which builds release
+1.0, the grade and the base two at a time, then signs off the four designs one at a
+time with the release bars, with release 1.1's ECO built during the first sign-off and
+each design's own checks run during the next. The flow rebuilt release 1.0's final DEF
+with run 013's checksum (``13d0d831``), the grade's with run 023's (``bdb35f19``) and the
+base's with run 026's (``c8b747b2``, SHA-256 prefixes). It took 3 h 25 min and
+exited 0.
+
+.. code-block:: text
+
+   release 1.0   PASS  frozen 6 of 6, goals 3 of 3, faults 6 of 6, record 20 of 20
+                 SIGNOFF PASS coua_eqa: 32 passed; not applicable: antenna, levels
+   release 1.1   PASS  frozen 7 of 7, goals 8 of 8, faults 3 of 3, record 20 of 20
+                 SIGNOFF PASS coua_eqa_clamp_count: 32 passed; not applicable: antenna, levels
+   grade         PASS  frozen 6 of 6, goals 3 of 3, faults 6 of 6, record 20 of 20
+                 SIGNOFF PASS coua_eqa_1g25: 32 passed; not applicable: antenna, levels
+   base          PASS  frozen 6 of 6, goals 3 of 3, faults 7 of 7, record 20 of 20
+                 SIGNOFF PASS coua_eqa_spare: 32 passed; not applicable: antenna, levels
+   own-checks: PASS
+   eco-checks: PASS
+   grade-checks: PASS
+   spare-checks: PASS
+
+The grade's own checks now pass in full, its model check at 0.84 ps, and its
+``model_arc_shift`` fault was caught. CI (``.ci/run`` from a fresh clone of ``81b6eed``
+with an empty ``HOME``, beside the builds of this run) passed 12 checks in 992 s.
+
 The grade's model miss
 ----------------------
 

@@ -30,3 +30,4 @@ run,commit,lanes,stage,wns_clk_core_ns,wns_clk_rx_ns,wns_clk_cfg_ns,tns_ns,hold_
 025,0027066,64,sign-off,0.062,,,0.000,0.0059,35,0,48739,7689,fresh clone; releases 1.0 and 1.1 and the grade with --release: SIGNOFF PASS for all three; records judged; faults 6/3/5 caught; own checks PASS on 1.0 and 1.1; grade's check-models fails on cfg_arready min fall
 026,b8bb9bc,64,route,0.042,0.156,0.172,0.000,0.0034,39,0,50713,7920,production base: 79 spare groups (1840 cells) fixed before placement; 48873 cells without spares; DSP port hold cells 640 46.99 um2; own checks PASS
 027,4b1d1fe,64,sign-off,0.046,,,0.000,0.0052,39,0,50713,7920,production base with --record; SIGNOFF PASS 31 passed; five faults caught; spare report PASS on every stage
+028,81b6eed,64,sign-off,0.046,,,0.000,0.0052,39,0,50713,7920,fresh clone; releases 1.0 and 1.1 the grade and the base with --release: SIGNOFF PASS for all four; records judged; faults 6/3/6/7 caught; own checks PASS on all four; DEFs 13d0d831 bdb35f19 c8b747b2

@@ -15,65 +15,111 @@ The left picture (`make final`, `flow/layout_picture.tcl`) shows the macros, the
 placed cells and the power straps of run 012; the right one (`flow/routed_picture.tcl`)
 adds the signal wiring.
 
-**Status: release 1.2, the 1.25 GHz grade, passes sign-off, with one own check
-missed.** Release 1.2 is `coua_eqa_1g25`: release 1.1's RTL with `clk_core` at 800 ps
-and `clk_cfg` at 1,600 ps, laid out again at release 1.0's outline, pins, pin order,
-macro slots, grid and clock structure, so it drops into release 1.1's slot. Run 024
-gave `SIGNOFF PASS coua_eqa_1g25: 31 passed; not applicable: antenna, levels, record`
-with the record written, and every own check passed on its layout but one: the timing
-models give the earliest fall of `cfg_arready` up to 5.0 ps before flat timing, where
-the check allows 1 ps or 1%. Four layouts were tried on it; the miss is listed in
-`tb/pending` and under the known weaknesses, so the grade is not signed off in full.
-Release 1.2 is commit `0027066`. Run 025 cloned it afresh and ran `make signoff` with the
-release bars: `SIGNOFF PASS` for `coua_eqa`, `coua_eqa_clamp_count` and
-`coua_eqa_1g25` (32 passed each; not applicable: antenna, levels), every record judged
-and every planted fault caught, with the own checks passing on releases 1.0 and 1.1
-and all but the models check on the grade
-([runs/010_speed_grade.rst](runs/010_speed_grade.rst)).
-Releases 1.0 (commit `a0fae5b`) and 1.1 (commit `e7b3717`) are unchanged: their RTL,
-constraints, settings and flow still rebuild the same databases (release 1.0's final
-DEF keeps run 013's checksum), and `make signoff` signs off all three designs.
-Known weaknesses are listed at the end.
+**Status: release 1.3, the production base with spare cells, passes sign-off and
+every own check.** Release 1.3 is `coua_eqa_spare`: release 1.1's RTL at 1.0625 GHz,
+laid out again at release 1.0's outline, pins, pin order, macro slots, grid and clock
+structure, with 79 groups of tied-off spare cells (1,840 cells, 2.8% of the cell area)
+fixed over every standard-cell region, so that a later fix can be made in metal alone.
+Every standard cell lies within 11.85 um of a spare group (the limit is 15 um). Run 027
+gave `SIGNOFF PASS coua_eqa_spare: 31 passed; not applicable: antenna, levels, record`
+with the record written, and every own check passed on its layout, the spare report
+on all eight stages among them. Release 1.3 is commit `81b6eed`. Run 028 cloned it
+afresh and ran `make signoff` with the release bars: `SIGNOFF PASS` for `coua_eqa`,
+`coua_eqa_clamp_count`, `coua_eqa_1g25` and `coua_eqa_spare` (32 passed each; not
+applicable: antenna, levels), every record judged, every planted fault caught, and
+every own check passing on all four layouts, so `tb/pending` is empty.
+The grade's model miss of release 1.2 was the check's own: it timed the outputs with
+reconvergence credit, which a model does not carry. The check is corrected, the grade
+now passes it at 0.84 ps, and its row in `tb/pending` is gone
+([runs/011_production_base.rst](runs/011_production_base.rst)).
+Releases 1.0 (commit `a0fae5b`), 1.1 (commit `e7b3717`) and 1.2 (commit `0027066`) are
+unchanged: their RTL, constraints, settings and flow still rebuild the same databases
+(release 1.0's final DEF keeps run 013's checksum and the grade's keeps run 023's), and
+`make signoff` signs off all four designs. Known weaknesses are listed at the end.
 
 ## Targets and results
 
-Figures of the 1.25 GHz grade come from run 024 (sign-off with the record written) and
-the project's own checks on its layout (run 023); those of release 1.1 from run 016
+Figures of the production base come from run 027 (sign-off with the record written) and
+the project's own checks and spare report on its layout (run 026); those of the 1.25 GHz
+grade from run 024 (sign-off with the record written) and the project's own checks on
+its layout (run 023); those of release 1.1 from run 016
 (commit `880e037`, which wrote its rows of `runs/signoff.csv`), from sign-off's report
 and the own checks on the ECO layout; those of release 1.0 from run 012, which run 013
 reproduced. [runs/](runs/) has the records.
 
-| Target | Limit | Grade 1.25 GHz, runs 023 and 024 | Release 1.1, run 016 | Release 1.0, run 012 | By |
-|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, `func` | slack >= 0 | +61.7 ps (`clk_core`, 800 ps) | +61.1 ps (`clk_core`) | +63.2 ps | sign-off |
-| Hold at SS / FF, `func` and `shift` | slack >= 0 | +9.4 / +5.9 ps | +20.7 / +5.9 ps | +20.7 / +5.8 ps | sign-off |
-| Hold at TT, `func` and `shift` | slack >= 0 | +2.6 ps (`shift`), +6.2 ps (`func`) | +11.9 ps | +12.0 ps | `scripts/hold_tt.tcl` |
-| Skew, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 80 ps | 41.6 / 17.4 / 4.9 ps | 36.7 / 26.3 / 9.5 ps | 36.7 / 26.1 / 9.5 ps | `scripts/clock_report.tcl` |
-| Skew over all flops in `shift` (SS) | 80 ps | 43.6 ps | 40.8 ps | 40.9 ps | `scripts/clock_report.tcl` |
-| Insertion, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 350 / 350 / 420 ps | 288 / 275 / 266 ps | 272 / 260 / 245 ps | 272 / 259 / 244 ps | `scripts/clock_report.tcl` |
-| Insertion of `scan_clk` in `shift` (SS) | 350 ps | 345 ps | 328 ps | 328 ps | `scripts/clock_report.tcl` |
-| Hold buffers, routed database | 8% of cell area | 1.83% (2,118 cells, 140.3 um2) | 2.56% (2,823 cells, 197.9 um2) | 2.57% (2,830 cells, 198.3 um2) | `scripts/hold_buffers.tcl` |
-| Hold-buffer area at the DSP input port registers | half of release 1.0's 102.6 um2 (grade) | 47.56 um2, one cell each, 36.0 ps delivered at SS against at most 25.0 ps needed | 102.63 um2 (1,305 cells) | 102.63 um2 | `scripts/hold_buffer_groups.py` |
-| SLVT cells | 25% | 4.21% | 0.11% | 0.11% | `scripts/vt_share.py` |
-| Starting utilization | 54% | 54.00% (56.2% placed) | 53.95% (58.2% placed) | 53.9% (58.1% placed) | `scripts/check_floorplan.py` |
-| Outline, die area | 2:1, 18,790 to 18,791 um2 | the same | 96.93 x 193.86 um, 18,790.8 um2 | the same | sign-off goal, `scripts/check_floorplan.py` |
-| Routing layers | M1 to M7 | the same | M1 to M7, 0 router violations, 0 DRC | the same | sign-off |
-| Static IR drop per rail, 2.0 mW per macro | 3% | 0.98% VDD, 1.15% VSS | 0.94% VDD, 1.06% VSS | the same | sign-off |
-| Scan chains, lengths within 10% | 8 | 8 of 1,222 to 1,223 flops | 8 of 1,221 to 1,228 flops | 8 of 1,221 to 1,222 | `scripts/check_floorplan.py`, `make scan-shift` |
-| Port to SRAM write | 3 `clk_rx` cycles | the same | 2 edges (by structure, asserted in RTL) | the same | `rtl/capture.sv` assertion |
-| Commit to FFE port | 5 `clk_rx` cycles | 3 edges in simulation at 0.8 ns | 3 edges in simulation, 4 at most with metastability | the same | bench `test=latency` |
-| Snapshot correlation | 144 core cycles | 133 cycles | 133 cycles | 133 cycles | sign-off goal, bench `test=workload` |
-| Size | about 50,000 instances | 48,739 placed cells, 42,350 synthesized | 49,565 placed cells, 42,545 synthesized | 49,481, 42,481 | sign-off |
-| Coverage, lines / branches | 90% | 98.8% / 97.7% | 98.8% / 97.7% | 98.5% / 97.3% | sign-off |
-| Mutants caught, all / control | 85% / 70% | 100% / 85% | 100% / 85% | 100% / 85% | sign-off |
-| ECO: cells added / removed / moved | 287 / 174 / 0 (goals set from the cones) |  | 258 / 174 / 0 | | sign-off goals |
-| ECO: nets rerouted | 1,357 (goal set from the cones) |  | 1,163 | | sign-off goal |
-| Timing models against flat timing | 1 ps or 1% | 5.0 ps on the earliest fall of `cfg_arready` at SS (missed, see below); other arcs within 0.84 ps | 0.90 ps | 0.91 ps | `make check-models` |
+| Target | Limit | Production base, runs 026 and 027 | Grade 1.25 GHz, runs 023 and 024 | Release 1.1, run 016 | Release 1.0, run 012 | By |
+|---|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, `func` | slack >= 0 | +45.9 ps (`clk_core`) | +61.7 ps (`clk_core`, 800 ps) | +61.1 ps (`clk_core`) | +63.2 ps | sign-off |
+| Hold at SS / FF, `func` and `shift` | slack >= 0 | +7.7 / +5.3 ps | +9.4 / +5.9 ps | +20.7 / +5.9 ps | +20.7 / +5.8 ps | sign-off |
+| Hold at TT, `func` and `shift` | slack >= 0 | +3.9 ps (`shift`), +11.0 ps (`func`) | +2.6 ps (`shift`), +6.2 ps (`func`) | +11.9 ps | +12.0 ps | `scripts/hold_tt.tcl` |
+| Skew, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 80 ps | 49.6 / 24.6 / 6.6 ps | 41.6 / 17.4 / 4.9 ps | 36.7 / 26.3 / 9.5 ps | 36.7 / 26.1 / 9.5 ps | `scripts/clock_report.tcl` |
+| Skew over all flops in `shift` (SS) | 80 ps | 51.6 ps | 43.6 ps | 40.8 ps | 40.9 ps | `scripts/clock_report.tcl` |
+| Insertion, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 350 / 350 / 420 ps | 281 / 260 / 245 ps | 288 / 275 / 266 ps | 272 / 260 / 245 ps | 272 / 259 / 244 ps | `scripts/clock_report.tcl` |
+| Insertion of `scan_clk` in `shift` (SS) | 350 ps | 338 ps | 345 ps | 328 ps | 328 ps | `scripts/clock_report.tcl` |
+| Hold buffers, routed database | 8% of cell area | 1.81% (2,145 cells, 143.1 um2) | 1.83% (2,118 cells, 140.3 um2) | 2.56% (2,823 cells, 197.9 um2) | 2.57% (2,830 cells, 198.3 um2) | `scripts/hold_buffers.tcl` |
+| Hold-buffer area at the DSP input port registers | half of release 1.0's 102.6 um2 (grade and base) | 46.99 um2, one cell each, 35.1 ps delivered at SS against at most 25.8 ps needed | 47.56 um2, one cell each, 36.0 ps delivered at SS against at most 25.0 ps needed | 102.63 um2 (1,305 cells) | 102.63 um2 | `scripts/hold_buffer_groups.py` |
+| SLVT cells | 25% | 0.21% | 4.21% | 0.11% | 0.11% | `scripts/vt_share.py` |
+| Starting utilization | 54% | 53.95% (59.2% placed with spares, 57.9% without) | 54.00% (56.2% placed) | 53.95% (58.2% placed) | 53.9% (58.1% placed) | `scripts/check_floorplan.py` |
+| Outline, die area | 2:1, 18,790 to 18,791 um2 | the same | the same | 96.93 x 193.86 um, 18,790.8 um2 | the same | sign-off goal, `scripts/check_floorplan.py` |
+| Routing layers | M1 to M7 | the same | the same | M1 to M7, 0 router violations, 0 DRC | the same | sign-off |
+| Static IR drop per rail, 2.0 mW per macro | 3% | 0.83% VDD, 1.08% VSS | 0.98% VDD, 1.15% VSS | 0.94% VDD, 1.06% VSS | the same | sign-off |
+| Scan chains, lengths within 10% | 8 | 8 of 1,222 to 1,223 flops, 158 spare flops left out | 8 of 1,222 to 1,223 flops | 8 of 1,221 to 1,228 flops | 8 of 1,221 to 1,222 | `scripts/check_floorplan.py`, `make scan-shift` |
+| Port to SRAM write | 3 `clk_rx` cycles | the same | the same | 2 edges (by structure, asserted in RTL) | the same | `rtl/capture.sv` assertion |
+| Commit to FFE port | 5 `clk_rx` cycles | the same | 3 edges in simulation at 0.8 ns | 3 edges in simulation, 4 at most with metastability | the same | bench `test=latency` |
+| Snapshot correlation | 144 core cycles | 133 cycles | 133 cycles | 133 cycles | 133 cycles | sign-off goal, bench `test=workload` |
+| Size | about 50,000 instances | 50,713 placed cells with spares, 48,873 without, 42,545 synthesized | 48,739 placed cells, 42,350 synthesized | 49,565 placed cells, 42,545 synthesized | 49,481, 42,481 | sign-off |
+| Coverage, lines / branches | 90% | 98.8% / 97.7% | 98.8% / 97.7% | 98.8% / 97.7% | 98.5% / 97.3% | sign-off |
+| Mutants caught, all / control | 85% / 70% | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% | sign-off |
+| ECO: cells added / removed / moved | 287 / 174 / 0 (goals set from the cones) | |  | 258 / 174 / 0 | | sign-off goals |
+| ECO: nets rerouted | 1,357 (goal set from the cones) | |  | 1,163 | | sign-off goal |
+| Timing models against flat timing | 1 ps or 1% | 0.86 ps | 0.84 ps (after the check's correction in run 026) | 0.90 ps | 0.91 ps | `make check-models` |
 
-Power on the workload at TT is 95.3 mW in the grade at 1.25 GHz, of which 77.6 mW is
-the SRAMs', against 88.9 mW in release 1.1 and 88.8 mW in 1.0 (72.5 mW of SRAM). The
+Power on the workload at TT is 88.9 mW in the production base with its spares (which
+leak 1.9 uW), 95.3 mW in the grade at 1.25 GHz, of which 77.6 mW is the SRAMs', and
+88.9 mW in release 1.1 and 88.8 mW in 1.0 (72.5 mW of SRAM). The
 SRAM view is the kit's typical-only abstract, so SRAM timing, power and the IR drop
 are estimates.
+
+## Release 1.3: the production base
+
+Release 1.3 is the configuration `coua_eqa_spare`, the base for production: release
+1.1's function at the release's clocks, with spare cells that a later fix can rewire
+in metal alone ([doc/specification.rst](doc/specification.rst), section on the
+production base). `make spare-build` synthesizes release 1.1's patched RTL with the
+release's constraints and lays it out again at release 1.0's outline, macro slots,
+pins and pin order, grid and clock structure, with the release's stage scripts and the
+base's own settings (`spare/settings`). `flow/spare_grid.py` sizes a grid of spare
+groups from the placeable strips, and the first placement stage inserts the groups,
+places and fixes them, ties every input low, connects their supplies and only then
+marks the gates, buffers and ties dont_touch. A group has two scan flops, eleven small
+gates, two buffers, a hold delay cell, a tie-low and a tie-high, and a lockup latch in
+the port band and pin channel. The scan chains, the chain check and the shift
+simulation leave the spare flops out and list them. The hold plan is the grade's: input
+ports buffered at their pins before hold repair and one delay cell sized per DSP input
+port register (46.99 um2 against the target of 51.3 um2).
+
+After every stage the state of each spare is written from the stage's database, and
+`make spare-report` requires every spare present where it was inserted, fixed,
+powered, tied and open in every stage and in the final DEF. It gives counts by cell,
+group and region, the distance from each cell to its nearest group and the nearest
+ungated clock leaf of each domain per group (`build/spare/spare_report/`).
+`make spare-views` builds the hand-off folder `build/spare/handoff`, which adds the
+routing guides of the final database and the spare list to the usual views;
+[doc/handoff/spare_cells.csv](doc/handoff/spare_cells.csv) and
+[doc/handoff/hold_buffer_groups_spare.rst](doc/handoff/hold_buffer_groups_spare.rst)
+are committed copies. Its LEF pins equal release 1.1's, so it drops into the same slot.
+[runs/011_production_base.rst](runs/011_production_base.rst) has the runs and a
+before-and-after table against release 1.1.
+
+<img src="doc/coua_eqa_spare.png" alt="Routed layout of the production base, run 026" height="400"> <img src="doc/coua_eqa_spare_groups.png" alt="The 79 spare groups of the production base beside the SRAM columns, every other cell left out, run 026" height="400">
+
+The right picture (`flow/spare_picture.tcl`) shows the spare groups alone beside the
+SRAM columns: one column in the port band, one in the pin channel, four in the core
+region, and one group at each end of the two macro columns.
+
+Known weaknesses of release 1.3 are listed with the others at the end: thin hold
+margins at the DSP port registers in `shift`, long clock wires to an ungated leaf for
+a `clk_rx` or `clk_cfg` spare flop, and more spare groups than the plan's 70.
 
 ## Release 1.2: the 1.25 GHz grade
 
@@ -168,22 +214,30 @@ to a scratch folder if you want the products outside the checkout.
 | `make grade-1g25-build` | the 1.25 GHz grade: synthesis, layout and hand-off folder `build/grade_1g25/handoff` |
 | `make grade-1g25-<target>` | any target above on the grade, for example `grade-1g25-place` or `grade-1g25-views` |
 | `make grade-1g25-signoff` | the grade's sign-off and the project's own checks on its layout |
-| `make signoff` | the whole flow from a clean build: release 1.0, release 1.1 and the grade, each signed off and checked (`SIGNOFF_DESIGNS` names fewer) |
+| `make spare-build` | the production base: synthesis, layout with spare cells, spare report and hand-off folder `build/spare/handoff` |
+| `make spare-<target>` | any target above on the base, for example `spare-place` or `spare-views` |
+| `make spare-report` | the spare report on every stage and the final DEF, and the picture of the spare groups |
+| `make spare-signoff` | the base's sign-off and the project's own checks on its layout |
+| `make signoff` | the whole flow from a clean build: release 1.0, release 1.1, the grade and the base, each signed off and checked (`SIGNOFF_DESIGNS` names fewer: `1.0 1.1 1g25 spare`) |
 
-`make ci` runs the model tests, `signoff run signoff/coua_eqa.toml --only
-lock,design,bench,mutants,coverage`, synthesis and the flow through placement with a
-gate on unconstrained endpoints, unmatched constraints, illegal macros and
-unconnected supplies, equivalence of the placed netlist, `signoff --early` on the
-placed DEF and the floorplan check, and ends with a count of passed and failed
-checks. From a fresh clone with an empty `HOME`, `.ci/run` took 619 s (8 passed, 0
-failed) on commit `1b06cf2` with nothing else running, and 924 s (11 passed, with the
-ECO's bench and the grade's bench and placement) on commit `0027066` beside a layout
-run. A whole `make
-signoff` builds release 1.0 and the grade side by side, then signs off the three
-designs one at a time, with release 1.1's ECO built during release 1.0's sign-off and
-each design's own checks during the next sign-off; each sign-off takes 30 to 40
-minutes. CI also applies the ECO's patches, runs the patched model's tests and the
-ECO's bench, and signs off the grade's bench and builds its placement.
+`make ci` is the test command, and `.ci/run` runs it from a fresh clone with an empty
+`HOME`. What it runs of each design:
+
+| Design | In CI |
+|---|---|
+| Release 1.0 | model tests; `signoff --only lock,design,bench,mutants,coverage`; synthesis and placement with a gate on unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies; equivalence of the placed netlist; `signoff --early` on the placed DEF; floorplan and scan check |
+| Release 1.1 | the ECO's patches applied, the patched model's tests, `signoff --only lock,design,bench` |
+| Grade 1.25 GHz | `signoff --only lock,design,bench` at 0.8 ns; synthesis and placement with the floorplan and scan check |
+| Production base | synthesis, spare insertion and placement with the supply gate, the floorplan and scan check (8 chains, spare flops left out) and the spare report through placement |
+
+CI ends with a count of passed and failed checks. From a fresh clone with an empty
+`HOME`, `.ci/run` took 619 s (8 passed, 0 failed) on commit `1b06cf2` with nothing else
+running, and 992 s (12 passed, 0 failed) on commit `81b6eed` beside the builds of a
+release run. A whole
+`make signoff` builds release 1.0, the grade and the base two at a time, then signs off
+the four designs one at a time, with release 1.1's ECO built during release 1.0's
+sign-off and each design's own checks during the next sign-off; each sign-off takes
+30 to 40 minutes.
 
 ## Contents
 
@@ -197,6 +251,7 @@ ECO's bench, and signs off the grade's bench and builds its placement.
 | `tests/` | cases generated by the model, the own check harnesses and the planted faults |
 | `constraints/` | SDC of `func` and `shift`, sign-off's input, and the grade's in `constraints/1g25/` |
 | `grade/` | the 1.25 GHz grade: make include, settings and design file |
+| `spare/` | the production base: make include, settings and design file |
 | `flow/` | layout stages, closure ECO and views, and their settings |
 | `eco/` | the functional ECO stage, and each ECO's patches, design file and make include |
 | `scripts/` | the project's own checks and analyses |
@@ -227,26 +282,38 @@ ECO's bench, and signs off the grade's bench and builds its placement.
   run, but its 4-bit select of ten planes still gives X in the reference for the
   values 10 to 15. On the routed netlist the check ends undecided; sign-off's `equiv`
   and `rtl` checks cover it instead.
-- The grade's timing models give the earliest fall of `cfg_arready` 5.0 ps (SS) and
-  3.1 ps (FF) before flat timing, outside the 1 ps or 1% that `make check-models`
-  allows, so that own check fails and the grade is not signed off in full (row in
-  `tb/pending`). The arc starts at `u_cfg_axi.output_enable`, an asynchronously reset
-  register; four layouts moved the miss between `cfg_arready` and `cfg_rvalid` but
-  never below the limit, and writing the models from the final SPEF changed nothing.
-  The model is early, so a top reading it sees less hold slack there than there is.
-  How the model writer arrives at the value was not traced.
 - In releases 1.0 and 1.1, hold repair at the clock tree over-delivers at the DSP
   input port registers: about two HB cells a bit give 43 ps at FF where a few
   picoseconds are needed, because the tree's repair ran before the ports had their
-  buffers and stacks the largest delay cell. The grade sizes one cell per register
-  (47.56 um2 in all), which still delivers 36.0 ps at SS against at most 25.0 ps
-  needed, because the next smaller cell misses the 3 ps margin.
+  buffers and stacks the largest delay cell. The grade and the base size one cell per
+  register (47.56 and 46.99 um2 in all), which still delivers 36.0 and 35.1 ps at SS
+  against at most 25.0 and 25.8 ps needed, because the next smaller cell misses the
+  3 ps margin in some scene.
 - The grade's hold margins are 3 ps, so its TT hold in `shift` is +2.6 ps by the
   project's script (+6.5 ps by sign-off), and its `scan_clk` insertion at SS is
-  345 ps against the limit of 350 ps.
-- The grade's layout stages are copies of the release's scripts in
-  `build/grade_1g25/flow`, whose settings end with the grade's own files, so a change to
-  `flow/` reaches the grade on its next build.
+  345 ps against the limit of 350 ps. The base keeps 5 ps for the general repair but
+  sizes the DSP port cells to 3 ps, so its TT hold in `shift` is +3.9 ps there (+5.2 ps
+  by sign-off), and its `scan_clk` insertion at SS is 338 ps.
+- The base has 79 spare groups (1,840 cells, 222.7 um2) where the plan estimated about
+  70, because the measured core region needs four columns of groups and the ends of
+  the macro columns need one group each (`runs/011_production_base.rst`). The group at
+  the north end of the west macro column is nearest to no cell of this layout.
+- In the base only 23 of the 336 clock leaves of `clk_rx` and 11 of `clk_cfg` are
+  ungated, so a fix that clocks a spare flop in those domains may need a clock wire of
+  up to 88 um (`clk_rx`) or 126 um (`clk_cfg`) to an ungated leaf, and must time it.
+  Stitching a spare flop into a chain is left to that fix; the base only provides the
+  cells (an `HB2xp67` in every group, a `DLLx1` in the port band and pin channel).
+- The spare report measures the reach from each cell's centre to the nearest group's
+  bounding box, and judges each stage from its saved database after the flow has run
+  (`make spare-report`), not inside the stage scripts.
+- Sign-off's structure check finds no constant output on the spares, whose outputs are
+  open, so no entry allows them; an entry naming them would fail as matching nothing.
+  The spare latches are listed as latches with their reason.
+- The picture of the spare groups shows them without the logic around them, because
+  the layout viewer gives no highlight in batch mode.
+- The layout stages of the grade and the base are copies of the release's scripts in
+  `build/grade_1g25/flow` and `build/spare/flow`, whose settings end with their own
+  files, so a change to `flow/` reaches them on their next build.
 - Sign-off's OpenROAD reading of `at_mean_arrival` also averages in falling-edge
   registers, so it can pick other reference registers than the place-and-route tool's
   reading, which the hand-off constraints follow. On a rebuild of run 008's layout
@@ -262,9 +329,9 @@ ECO's bench, and signs off the grade's bench and builds its placement.
 - Release 1.1's first sign-off with the release bars (run 018) ran in run 017's clean
   checkout after a one-line fix, not in a fresh clone; run 025 signs it off again from
   a fresh clone of release 1.2's commit.
-- The ECO's database is read back from its DEF after the wire splice, so it carries no
-  global-routing guides. A later closure ECO on it would route its changes globally
-  without them.
+- Release 1.1's ECO database is read back from its DEF after the wire splice, so it
+  carries no global-routing guides. A later closure ECO on it would route its changes
+  globally without them. The production base keeps its guides and hands them off.
 - The timing models keep the model writer's pessimism at the real 4 fF load, up to
   3.4 ps on the AXI read-address setup arcs, and leave out the clock-to-output derate
   and shift mode (see `doc/integration.rst`).
