@@ -383,7 +383,25 @@ class Connectivity:
         return None
 
 
-def check_scan(report, design, chains, excluded, spares, directions, settings):
+def is_tied(design, wiring, net):
+    driver = wiring.driver.get(net)
+    return driver is not None and design.components[driver[0]]["master"].startswith("TIELO")
+
+
+def read_used_flops(path):
+    used = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 6 or words[4] not in ("register", "gate"):
+            raise layout_data.InputError(f"{path}:{number}: cannot read {line!r}")
+        if words[4] == "register":
+            used.append(words[0])
+    return used
+
+
+def check_scan(report, design, chains, excluded, spares, directions, settings, used=()):
     count = settings["scan_chain_count"]
     lengths = [sum(1 for element in chain["elements"] if element["kind"] == "flop") for chain in chains]
     report.result("scan chain count", len(chains) == count and
@@ -398,11 +416,14 @@ def check_scan(report, design, chains, excluded, spares, directions, settings):
                   all(length == chain["flops"] for length, chain in zip(lengths, chains)),
                   f"{min(lengths)} to {max(lengths)} flops, spread {100 * spread:.1f}% of at most {100 * tolerance:.0f}%")
 
+    # Spare flops count as unused while their clock pin sits on a tie net.
+    wiring = Connectivity(design, directions)
     chained = [element["name"] for chain in chains for element in chain["elements"] if element["kind"] == "flop"]
-    scan_flops = {name for name, component in design.components.items()
-                  if component["master"].startswith("SDF") and not name.startswith("spare_")}
     spare_flops = {name for name, component in design.components.items()
-                   if component["master"].startswith("SDF") and name.startswith("spare_")}
+                   if component["master"].startswith("SDF") and name.startswith("spare_")
+                   and is_tied(design, wiring, wiring.net_of.get((name, "CLK")))}
+    scan_flops = {name for name, component in design.components.items()
+                  if component["master"].startswith("SDF") and name not in spare_flops}
     plain = {name for name, component in design.components.items()
              if component["master"].startswith("DFF")}
     problems = []
@@ -415,9 +436,13 @@ def check_scan(report, design, chains, excluded, spares, directions, settings):
         problems.append(f"{len(spare_flops ^ set(spares))} spare flops differ between the layout and the list")
     if plain != set(excluded):
         problems.append(f"plain flops {sorted(plain - set(excluded))[:3]} not listed as excluded")
+    for name in used:
+        if name not in chained:
+            problems.append(f"used spare flop {name} is in no chain")
     report.result("scan coverage", not problems,
                   f"{len(chained)} scan flops chained, {len(excluded)} synchronizer flops excluded"
                   + (f", {len(spares)} spare flops left out" if spares else "")
+                  + (f", {len(used)} used spare flops chained" if used else "")
                   if not problems else "; ".join(problems))
 
     order = []
@@ -447,7 +472,6 @@ def check_scan(report, design, chains, excluded, spares, directions, settings):
                   f"{sum(chain['lockups'] for chain in chains)} lockup latches, one at each change of clock"
                   if not lockup else "; ".join(lockup[:3]))
 
-    wiring = Connectivity(design, directions)
     broken = []
     clocks = {element["name"]: element["clock"] for chain in chains for element in chain["elements"]}
     ends = []
@@ -510,6 +534,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--map", help="map of used spares, whose flops must be chained")
     args = parser.parse_args()
 
     report = Report()
@@ -526,13 +551,14 @@ def main():
         design = Def(args.def_file)
         netlist = layout_data.Netlist(args.netlist, args.top, sizes)
         chains, excluded, spares = read_chains(args.chains)
+        used = read_used_flops(args.map) if args.map else []
 
         core = check_outline(report, design, settings)
         check_utilization(report, design, core, netlist, sizes, settings, macro_area)
         boxes = check_macros(report, design, core, sizes, settings)
         planes = check_columns(report, design, boxes, core, sizes, settings)
         pin_layers = check_pins(report, design, netlist, settings, planes)
-        check_scan(report, design, chains, excluded, spares, directions, settings)
+        check_scan(report, design, chains, excluded, spares, directions, settings, used)
         check_layers(report, design, settings, pin_layers)
     except (layout_data.InputError, OSError, KeyError, ValueError, IndexError) as error:
         report.result("inputs", False, f"the check could not run: {error!r}")
