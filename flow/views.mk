@@ -103,6 +103,17 @@ $(HANDOFF_DIR)/hold_buffer_groups.rst: $(FINAL_DIR)/reports/hold_buffer_groups.r
 	@mkdir -p $(@D)
 	cp $< $@
 
+# files that a configuration adds to its hand-off, copied as they are
+HANDOFF_EXTRA ?=
+
+define handoff_extra
+$(HANDOFF_DIR)/$(notdir $(1)): $(1)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach file,$(HANDOFF_EXTRA),$(eval $(call handoff_extra,$(file))))
+HANDOFF_FILES += $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_EXTRA)))
+
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > $(@F)
 	@echo "views: $(words $(HANDOFF_FILES)) files listed in $@"
