@@ -27,6 +27,8 @@ DUMP_FIELDS = {
     "driver": 3, "cell": 6, "leaf": 4, "sink": 3, "end": 0,
 }
 LIST_FIELDS = {"group": 4, "cell": 6, "tie": 2}
+MAP_FIELDS = 6
+MAP_KINDS = ("register", "gate")
 EXAMPLES = 3
 REPORT_EXAMPLES = 20
 
@@ -149,6 +151,76 @@ def read_plan(path):
     return plan
 
 
+# map of used spares
+
+class Usage:
+    def __init__(self, path):
+        self.path = path
+        self.lines = {}
+        self.errors = []
+
+
+def read_map(path):
+    usage = Usage(path)
+    if not path.is_file():
+        usage.errors.append("the file is missing")
+        return usage
+
+    # read SPARE GROUP MASTER PATCH_CELL KIND ROLE
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != MAP_FIELDS or fields[4] not in MAP_KINDS:
+            usage.errors.append(f"line {number} cannot be read: '{line[:80]}'")
+            continue
+        name = plain(fields[0])
+        if name in usage.lines:
+            usage.errors.append(f"line {number} names {name} a second time")
+            continue
+        usage.lines[name] = {"group": fields[1], "master": fields[2], "patch": fields[3], "kind": fields[4],
+                             "role": plain(fields[5]), "line": number}
+    if not usage.lines and not usage.errors:
+        usage.errors.append("no used spares")
+    return usage
+
+
+def check_map(plan, usage, checks):
+    checks.add("map", "read", [f"{usage.path.name}: {error}" for error in usage.errors],
+               f"{len(usage.lines)} used spares")
+
+    # match every line to a spare of the list
+    wrong = []
+    for name, entry in usage.lines.items():
+        cell = plan.cells.get(name)
+        where = f"line {entry['line']}"
+        if cell is None:
+            wrong.append(f"{where} names {name}, which is not a spare of the list")
+            continue
+        if entry["group"] != cell["group"]:
+            wrong.append(f"{where} puts {name} in {entry['group']}, the list in {cell['group']}")
+        if entry["master"] != cell["master"]:
+            wrong.append(f"{where} gives {name} as {entry['master']}, the list as {cell['master']}")
+        if name == plan.tielo(cell["group"]):
+            wrong.append(f"{where} uses {name}, the tie cell of {cell['group']}")
+    for field in ("patch", "role"):
+        seen = {}
+        for name, entry in usage.lines.items():
+            seen.setdefault(entry[field], []).append(name)
+        wrong += [f"{' and '.join(names)} share the {'patch cell' if field == 'patch' else 'role'} {value}"
+                  for value, names in seen.items() if len(names) > 1]
+    checks.add("map", "spares", wrong, "every used spare is in the list with its group and master")
+
+    # judge only the spares that the list has
+    return {name: entry for name, entry in usage.lines.items() if name in plan.cells}
+
+
+def signal_pins(pins):
+    return sorted(((pin, record) for pin, record in pins.items()
+                   if record["type"] not in SUPPLY_NETS and pin not in SUPPLY_PINS),
+                  key=lambda item: (item[1]["direction"] != "INPUT", item[0]))
+
+
 # stage dump
 
 class Dump:
@@ -258,13 +330,13 @@ def read_dump(path):
     return dump
 
 
-def check_dump(plan, dump, checks):
+def check_dump(plan, dump, checks, used=None, register_clock=None):
     scope = dump.label
     checks.add(scope, "read", [f"{dump.path.name}: {error}" for error in dump.errors],
                f"{len(dump.spares)} spares, {len(dump.cells)} cells, {len(dump.leaves)} leaves")
     if not plan.cells or not dump.spares:
         for name in ("present", "extra", "master", "place", "fixed", "dont_touch", "region", "pins",
-                     "powered", "tied", "open"):
+                     "powered", "tied", "open") + (("used", "registers") if used is not None else ()):
             checks.add(scope, name, ["cannot run without planned and dumped spares"])
         return
     present = [name for name in plan.cells if name in dump.spares]
@@ -293,9 +365,13 @@ def check_dump(plan, dump, checks):
     touch = []
     for name in present:
         spare = dump.spares[name]
-        if spare["dont_touch"] == is_free_master(spare["master"]):
+        if used and name in used:
+            if spare["dont_touch"]:
+                touch.append(f"{name} ({spare['master']}) is used and has dont_touch 1")
+        elif spare["dont_touch"] == is_free_master(spare["master"]):
             touch.append(f"{name} ({spare['master']}) has dont_touch {int(spare['dont_touch'])}")
-    checks.add(scope, "dont_touch", touch, "set on gates, clear on flops and latches")
+    checks.add(scope, "dont_touch", touch, "set on unused gates, clear on used spares, flops and latches"
+               if used is not None else "set on gates, clear on flops and latches")
 
     # keep every box inside a strip of its region
     outside = []
@@ -346,10 +422,13 @@ def check_dump(plan, dump, checks):
                 unpowered.append(f"{name} has no {kind} pin")
     checks.add(scope, "powered", unpowered, "every VDD and VSS pin on its net")
 
-    # check ties and open outputs
+    # check ties and open outputs of the unused spares
     untied = []
     connected = []
+    unused = "" if used is None else ", but the map does not use it"
     for name in present:
+        if used and name in used:
+            continue
         group = plan.cells[name]["group"]
         tie = plan.ties.get(group)
         tielo = plan.tielo(group)
@@ -363,16 +442,79 @@ def check_dump(plan, dump, checks):
                 if record["net"] is None:
                     untied.append(f"{name}/{pin} is floating")
                 elif record["net"] != tie:
-                    untied.append(f"{name}/{pin} on {record['net']}, tie net is {tie or 'not listed'}")
+                    untied.append(f"{name}/{pin} on {record['net']}, tie net is {tie or 'not listed'}{unused}")
                 elif dump.drivers.get(tie) != (tielo, "L"):
                     untied.append(f"{name}/{pin} on {tie}, driven by {' '.join(dump.drivers.get(tie, ['nothing']))}")
             elif record["direction"] == "OUTPUT":
                 if record["net"] is not None:
-                    connected.append(f"{name}/{pin} drives {record['net']}")
+                    connected.append(f"{name}/{pin} drives {record['net']}{unused}")
             else:
                 connected.append(f"{name}/{pin} is an INOUT signal pin, which cannot be judged")
-    checks.add(scope, "tied", untied, "every input on its group's tie net, driven by the TIELO")
-    checks.add(scope, "open", connected, "every output open but the TIELO's")
+    if used is None:
+        checks.add(scope, "tied", untied, "every input on its group's tie net, driven by the TIELO")
+        checks.add(scope, "open", connected, "every output open but the TIELO's")
+        return
+    checks.add(scope, "tied", untied, "every unused input on its group's tie net, driven by the TIELO")
+    checks.add(scope, "open", connected, "every unused output open but the TIELO's")
+    check_used(plan, dump, used, register_clock, checks)
+
+
+def check_used(plan, dump, used, register_clock, checks):
+    scope = dump.label
+    ties = set(plan.ties.values())
+    tielos = {plan.tielo(group) for group in plan.groups}
+    supplies = set(SUPPLY_NETS.values())
+
+    # check the wiring of every used spare
+    wrong = []
+    for name, entry in used.items():
+        if name not in dump.spares:
+            continue
+        pins = signal_pins(dump.pins.get(name, {}))
+        if not pins:
+            wrong.append(f"{name} has no signal pins")
+        has_clock = any(pin == "CLK" for pin, _ in pins)
+        if has_clock != (entry["kind"] == "register"):
+            wrong.append(f"{name} ({dump.spares[name]['master']}) cannot be a {entry['kind']}")
+        outputs = 0
+        for pin, record in pins:
+            net = record["net"]
+            driver = dump.drivers.get(net)
+            if record["direction"] == "OUTPUT":
+                outputs += 1
+            if record["direction"] not in ("INPUT", "OUTPUT"):
+                wrong.append(f"{name}/{pin} is an INOUT signal pin, which cannot be judged")
+            elif net is None:
+                wrong.append(f"{name}/{pin} is {'floating' if record['direction'] == 'INPUT' else 'open'}")
+            elif net in ties:
+                wrong.append(f"{name}/{pin} is still on the tie net {net}")
+            elif net in supplies:
+                wrong.append(f"{name}/{pin} is on the supply net {net}")
+            elif driver is None:
+                wrong.append(f"{name}/{pin} on {net}, which has no driver record")
+            elif record["direction"] == "OUTPUT" and driver != (name, pin):
+                wrong.append(f"{name}/{pin} on {net}, which {' '.join(driver)} drives")
+            elif record["direction"] == "INPUT" and driver[0] in tielos:
+                wrong.append(f"{name}/{pin} on {net}, which the tie cell {driver[0]} drives")
+            elif record["direction"] == "INPUT" and driver[0] == "-":
+                wrong.append(f"{name}/{pin} on {net}, which no cell drives")
+        if pins and outputs != 1:
+            wrong.append(f"{name} has {outputs} outputs")
+    checks.add(scope, "used", wrong, f"{len(used)} used spares, every input on a driven signal net and "
+               "every output driving its own net")
+
+    # put the clock pin of every used register on a clock leaf
+    unclocked = []
+    registers = [name for name, entry in used.items() if entry["kind"] == "register" and name in dump.spares]
+    for name in registers:
+        net = dump.pins.get(name, {}).get("CLK", {}).get("net")
+        leaf = dump.leaves.get(net)
+        if leaf is None:
+            unclocked.append(f"{name}/CLK on {net or 'no net'}, which is no clock leaf")
+        elif register_clock and register_clock not in leaf["domains"]:
+            unclocked.append(f"{name}/CLK on {net}, a leaf of {','.join(leaf['domains'])}, not of {register_clock}")
+    checks.add(scope, "registers", unclocked, f"{len(registers)} used registers, every CLK on a leaf"
+               + (f" of {register_clock}" if register_clock else ""))
 
 
 # final DEF
@@ -445,13 +587,14 @@ def read_def(path):
     return layout
 
 
-def check_def(plan, dump, layout, path, checks):
+def check_def(plan, dump, layout, path, checks, used=None):
     scope = "def"
     spares = layout["components"]
     checks.add(scope, "read", [f"{path.name}: {error}" for error in layout["errors"]],
                f"{len(spares)} spares, {len(layout['nets'])} nets with spare pins")
     if not plan.cells or not spares or dump is None or not dump.pins:
-        for name in ("present", "extra", "master", "place", "fixed", "tied", "open"):
+        for name in ("present", "extra", "master", "place", "fixed", "tied", "open") \
+                + (("used", "scan") if used is not None else ()):
             checks.add(scope, name, ["cannot run without planned spares, DEF spares and dumped pins"])
         return
     present = [name for name in plan.cells if name in spares]
@@ -479,6 +622,7 @@ def check_def(plan, dump, layout, path, checks):
     untied = []
     connected = []
     judged = set()
+    unused = "" if used is None else ", but the map does not use it"
     for name in present:
         group = plan.cells[name]["group"]
         tie = plan.ties.get(group)
@@ -486,6 +630,9 @@ def check_def(plan, dump, layout, path, checks):
         pins = dump.pins.get(name, {})
         if not pins:
             untied.append(f"{name} has no pin records in {dump.label}")
+        if used and name in used:
+            judged.update((name, pin) for pin in pins)
+            continue
         for pin, record in pins.items():
             if record["type"] in SUPPLY_NETS or pin in SUPPLY_PINS:
                 continue
@@ -495,16 +642,62 @@ def check_def(plan, dump, layout, path, checks):
                 if not nets:
                     untied.append(f"{name}/{pin} is in no net")
                 elif nets != [tie]:
-                    untied.append(f"{name}/{pin} in {' '.join(nets)}, tie net is {tie or 'not listed'}")
+                    untied.append(f"{name}/{pin} in {' '.join(nets)}, tie net is {tie or 'not listed'}{unused}")
                 elif (tielo, "L") not in layout["nets"][tie]:
                     untied.append(f"{name}/{pin} in {tie}, which {tielo}/L does not drive")
             elif nets:
-                connected.append(f"{name}/{pin} in {' '.join(nets)}")
+                connected.append(f"{name}/{pin} in {' '.join(nets)}{unused}")
     for (name, pin), nets in layout["pins"].items():
         if (name, pin) not in judged and pin not in SUPPLY_PINS:
             connected.append(f"{name}/{pin} in {' '.join(nets)} has no pin record in {dump.label}")
-    checks.add(scope, "tied", untied, "every input in its group's tie net, driven by the TIELO")
-    checks.add(scope, "open", connected, "no spare output in a net but the TIELO's")
+    if used is None:
+        checks.add(scope, "tied", untied, "every input in its group's tie net, driven by the TIELO")
+        checks.add(scope, "open", connected, "no spare output in a net but the TIELO's")
+        return
+    checks.add(scope, "tied", untied, "every unused input in its group's tie net, driven by the TIELO")
+    checks.add(scope, "open", connected, "no unused spare output in a net but the TIELO's")
+
+    # Each used pin must sit in one net with at least one other pin, the same net as in the dump.
+    ties = set(plan.ties.values())
+    wrong = []
+    for name in used:
+        if name not in spares:
+            continue
+        for pin, record in signal_pins(dump.pins.get(name, {})):
+            nets = layout["pins"].get((name, pin), [])
+            if len(nets) != 1:
+                wrong.append(f"{name}/{pin} is in {' '.join(nets) if nets else 'no net'}")
+                continue
+            net = nets[0]
+            if net in ties:
+                wrong.append(f"{name}/{pin} is still in the tie net {net}")
+            elif net != record["net"]:
+                wrong.append(f"{name}/{pin} in {net}, but on {record['net'] or 'no net'} in {dump.label}")
+            elif len(layout["nets"][net]) < 2:
+                wrong.append(f"{name}/{pin} is alone in {net}")
+    checks.add(scope, "used", wrong, f"every pin of the {len(used)} used spares in one signal net, as in the dump")
+
+    # The scan enable must reach other flops, and the register output must carry the chain on.
+    unscanned = []
+    registers = [name for name, entry in used.items() if entry["kind"] == "register" and name in spares]
+    for name in registers:
+        pins = dump.pins.get(name, {})
+        enable = layout["pins"].get((name, "SE"), [None])[0]
+        if enable is None or not any(pin == "SE" and member != name
+                                     for member, pin in layout["nets"].get(enable, [])):
+            unscanned.append(f"{name}/SE in {enable or 'no net'}, which reaches no other SE pin")
+        outputs = [pin for pin, record in pins.items() if record["direction"] == "OUTPUT"]
+        chained = False
+        for pin in outputs:
+            for net in layout["pins"].get((name, pin), []):
+                chained |= any((member == "PIN" or pin_name == "SI") and member != name
+                               for member, pin_name in layout["nets"].get(net, []))
+        if not chained:
+            unscanned.append(f"{name} drives no SI pin and no port, so the scan chain ends at it")
+        if not layout["pins"].get((name, "SI")):
+            unscanned.append(f"{name}/SI is in no net")
+    checks.add(scope, "scan", unscanned, f"{len(registers)} used registers, SE shared with other flops and "
+               "the output feeding the chain")
 
 
 # figures of the last dump
@@ -548,7 +741,7 @@ def nearest_groups(boxes, cells, bin_size=8.0):
     return result
 
 
-def figures(plan, dump, reach, checks):
+def figures(plan, dump, reach, checks, used=None):
     scope = f"{dump.label} figures"
     boxes = group_boxes(plan, dump)
     figure = {"stage": dump.label, "boxes": boxes, "die": dump.die or (), "core": dump.core or ()}
@@ -569,8 +762,19 @@ def figures(plan, dump, reach, checks):
     figure.update(by_master=by_master, by_group=by_group, by_region=by_region,
                   spare_cells=len(present), spare_area=sum(entry[1] for entry in by_master.values()),
                   cells=len(dump.cells), cell_area=sum(area(box) for _, _, box in dump.cells))
-    checks.add(scope, "counts", [] if present else ["no spares to count"],
-               f"{len(present)} spares in {len(by_group)} groups, {figure['spare_area']:.2f} um2")
+    counted = f"{len(present)} spares in {len(by_group)} groups, {figure['spare_area']:.2f} um2"
+
+    # count used and unused spares by group
+    if used is not None:
+        used_by_group = {group: 0 for group in by_group}
+        for name in present:
+            if name in used:
+                used_by_group[plan.cells[name]["group"]] += 1
+        figure["used_by_group"] = used_by_group
+        total = sum(used_by_group.values())
+        counted += f", {total} used in {sum(1 for count in used_by_group.values() if count)} groups, " \
+            f"{len(present) - total} unused"
+    checks.add(scope, "counts", [] if present else ["no spares to count"], counted)
 
     # measure the distance from every standard cell to its nearest group
     if not boxes or not dump.cells:
@@ -636,10 +840,12 @@ def table(headers, rows, align):
     return [line(headers), line(["-" * width for width in widths])] + [line(row) for row in rows] + [""]
 
 
-def write_report(path, args, plan, dumps, checks, figure):
+def write_report(path, args, plan, dumps, checks, figure, usage=None):
     lines = ["Spare cell report", "=================", ""]
     lines.append("Inputs")
     rows = [("list", str(plan.path), f"{len(plan.groups)} groups, {len(plan.cells)} cells")]
+    if usage is not None:
+        rows.append(("map", str(usage.path), f"{len(usage.lines)} used spares"))
     rows += [("dump", str(dump.path), f"stage {dump.label}") for dump in dumps]
     if args.def_file:
         rows.append(("def", str(args.def_file), "supply pins are judged from the dumps"))
@@ -658,6 +864,10 @@ def write_report(path, args, plan, dumps, checks, figure):
             ("die (um)", " ".join(f"{value:.2f}" for value in figure["die"])),
             ("core (um)", " ".join(f"{value:.2f}" for value in figure["core"])),
             ("spare cells", figure["spare_cells"]),
+        ] + ([
+            ("used spare cells", sum(figure["used_by_group"].values())),
+            ("unused spare cells", figure["spare_cells"] - sum(figure["used_by_group"].values())),
+        ] if "used_by_group" in figure else []) + [
             ("spare groups", len(figure["by_group"])),
             ("spare cell area (um2)", f"{figure['spare_area']:.2f}"),
             ("other standard cells", figure["cells"]),
@@ -682,13 +892,19 @@ def write_report(path, args, plan, dumps, checks, figure):
 
         lines.append("Spare groups (distance and nearest cells from the reach figure)")
         rows = []
+        by_use = figure.get("used_by_group")
         for group, (count, size, _) in figure["by_group"].items():
             xlo, ylo, xhi, yhi = figure["boxes"][group]
             served = figure["reach"]["served"].get(group, [0, 0.0]) if figure["reach"] else ["-", 0.0]
-            rows.append((group, plan.groups.get(group, {}).get("region", "unknown"), count, f"{size:.3f}",
-                         f"{xlo:.2f} {ylo:.2f} {xhi:.2f} {yhi:.2f}", served[0], f"{served[1]:.2f}"))
-        lines += table(("group", "region", "cells", "area um2", "box (um)", "nearest cells", "furthest um"),
-                       rows, "llrrlrr")
+            use = (by_use[group], count - by_use[group]) if by_use is not None else ()
+            rows.append((group, plan.groups.get(group, {}).get("region", "unknown"), count) + use +
+                        (f"{size:.3f}", f"{xlo:.2f} {ylo:.2f} {xhi:.2f} {yhi:.2f}", served[0], f"{served[1]:.2f}"))
+        if by_use is None:
+            lines += table(("group", "region", "cells", "area um2", "box (um)", "nearest cells", "furthest um"),
+                           rows, "llrrlrr")
+        else:
+            lines += table(("group", "region", "cells", "used", "unused", "area um2", "box (um)", "nearest cells",
+                            "furthest um"), rows, "llrrrrlrr")
 
         lines.append("Nearest ungated leaf per group")
         rows = []
@@ -700,6 +916,9 @@ def write_report(path, args, plan, dumps, checks, figure):
         lines += table(("group", "domain", "leaf net", "driver", "distance um"), rows, "llllr")
         if figure["gated_only"]:
             lines += [f"Domains with only gated leaves: {' '.join(figure['gated_only'])}.", ""]
+
+    if usage is not None:
+        lines += used_table(plan, dumps[-1], usage)
 
     failed = checks.failed()
     if failed:
@@ -715,15 +934,33 @@ def write_report(path, args, plan, dumps, checks, figure):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_csv(path, plan):
+def used_table(plan, dump, usage):
+    lines = [f"Used spares (nets of stage {dump.label})"]
+    rows = []
+    for name, entry in usage.lines.items():
+        pins = signal_pins(dump.pins.get(name, {}))
+        nets = " ".join(f"{pin}={record['net'] or '-'}" for pin, record in pins) or "no pin records"
+        cell = plan.cells.get(name, {})
+        rows.append((name, cell.get("group", entry["group"]), cell.get("master", entry["master"]).split("_ASAP7")[0],
+                     entry["patch"], entry["kind"], entry["role"], nets))
+    lines += table(("spare", "group", "cell", "patch cell", "kind", "role", "pins and nets"), rows, "lllllll")
+    return lines
+
+
+def write_csv(path, plan, usage=None):
     path.parent.mkdir(parents=True, exist_ok=True)
     with path.open("w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(("cell", "group", "region", "master", "x", "y", "orient"))
+        header = ("cell", "group", "region", "master", "x", "y", "orient")
+        writer.writerow(header if usage is None else header + ("use", "patch_cell", "role"))
         for name, cell in plan.cells.items():
             region = plan.groups.get(cell["group"], {}).get("region", "")
-            writer.writerow((name, cell["group"], region, cell["master"], f"{cell['x'] / STEPS_PER_MICRON:.4f}",
-                             f"{cell['y'] / STEPS_PER_MICRON:.4f}", cell["orient"]))
+            row = (name, cell["group"], region, cell["master"], f"{cell['x'] / STEPS_PER_MICRON:.4f}",
+                   f"{cell['y'] / STEPS_PER_MICRON:.4f}", cell["orient"])
+            if usage is not None:
+                entry = usage.lines.get(name)
+                row += (entry["kind"], entry["patch"], entry["role"]) if entry else ("unused", "", "")
+            writer.writerow(row)
 
 
 def main():
@@ -734,6 +971,8 @@ def main():
     parser.add_argument("--reach", type=float, default=15.0)
     parser.add_argument("--report", type=Path)
     parser.add_argument("--csv", type=Path)
+    parser.add_argument("--map", type=Path)
+    parser.add_argument("--register-clock")
     args = parser.parse_args()
     started = time.time()
     checks = Checks()
@@ -744,36 +983,44 @@ def main():
     checks.add("list", "read", [f"{args.list.name}: {error}" for error in plan.errors],
                f"{len(plan.groups)} groups, {len(plan.cells)} cells")
 
+    # read the map of used spares
+    usage = None
+    used = None
+    if args.map:
+        say(f"reading {args.map}")
+        usage = read_map(args.map)
+        used = check_map(plan, usage, checks)
+
     # judge every stage
     dumps = []
     for path in args.state:
         say(f"reading {path}")
         dump = read_dump(path)
         dumps.append(dump)
-        check_dump(plan, dump, checks)
+        check_dump(plan, dump, checks, used, args.register_clock)
 
     # take the figures from the last stage
     last = dumps[-1]
     figure = None
     if plan.cells and last.spares:
-        figure = figures(plan, last, args.reach, checks)
+        figure = figures(plan, last, args.reach, checks, used)
     else:
         checks.add(f"{last.label} figures", "counts", ["cannot run without planned and dumped spares"])
 
     # judge the final DEF
     if args.def_file:
         say(f"reading {args.def_file}")
-        check_def(plan, last, read_def(args.def_file), args.def_file, checks)
+        check_def(plan, last, read_def(args.def_file), args.def_file, checks, used)
 
     # write the views
     if args.csv:
         if plan.cells:
-            write_csv(args.csv, plan)
+            write_csv(args.csv, plan, usage)
             say(f"spare list in {args.csv}")
         else:
             checks.add("list", "csv", ["no cells to write"])
     if args.report:
-        write_report(args.report, args, plan, dumps, checks, figure)
+        write_report(args.report, args, plan, dumps, checks, figure, usage)
         say(f"report in {args.report}")
 
     failed = checks.failed()
