@@ -19,6 +19,32 @@ def fail(line):
     sys.exit(1)
 
 
+# A used spare flop keeps its own name in the layout, so it is paired with its register through the map.
+def rename_spares(layout, path):
+    renamed = 0
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 6:
+            fail(f"{path}: unparsed line '{line.strip()}'")
+        spare, kind, register = words[0], words[4], words[5]
+        if kind != "register":
+            continue
+        if spare not in layout.cells:
+            fail(f"spare {spare} of {path} is not in the layout")
+        if register in layout.cells:
+            fail(f"register {register} of {path} is in the layout under its own name too")
+        layout.cells[register] = layout.cells.pop(spare)
+        for net, (name, pin) in list(layout.drivers.items()):
+            if name == spare:
+                layout.drivers[net] = (register, pin)
+        for net, pins in layout.loads.items():
+            layout.loads[net] = [(register if name == spare else name, pin) for name, pin in pins]
+        renamed += 1
+    log(f"{renamed} used spare flops paired with their registers through {path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synth", required=True, help="synthesized netlist of the patched RTL")
@@ -27,12 +53,15 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--inserted", nargs="*", default=[], help="output ports that the layout adds, such as scan outputs")
+    parser.add_argument("--map", help="used spares and the registers of the netlist that they implement")
     args = parser.parse_args()
 
     cone_patch.DIRECTIONS.update(cone_patch.read_lef_directions(args.lef))
     functions = cone_patch.read_liberty_functions(args.liberty)
     synth = cone_patch.Netlist(args.synth, cone_patch.DIRECTIONS)
     layout = cone_patch.Netlist(args.layout, cone_patch.DIRECTIONS)
+    if args.map:
+        rename_spares(layout, args.map)
 
     # pair every register input and output port of the netlist with the layout's
     pairs = []
