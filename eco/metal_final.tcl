@@ -1,6 +1,7 @@
 # Final database of a metal-only fix
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/settings/finish.tcl
 source $flow_dir/library.tcl
 set design $::env(DESIGN_TOP)
 
@@ -47,6 +48,12 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 puts "metal_final: dont_touch set on $marked cells and nets"
 
-file mkdir $::env(ECO_FINAL_DIR)
-write_db $::env(ECO_FINAL_DIR)/$design.odb
-puts "metal_final: wrote $::env(ECO_FINAL_DIR)/$design.odb"
+# Extract as the flow's last stage does, with the platform's layer resistance and capacitance loaded first.
+set final_dir $::env(ECO_FINAL_DIR)
+file mkdir $final_dir
+source $platform/setRC.tcl
+write_db $final_dir/$design.odb
+write_verilog -remove_cells [concat [list TAPCELL_ASAP7_75t_[lindex $library_vts 0]] $finish_fillers] $final_dir/$design.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final_dir/$design.spef
+puts "metal_final: wrote $final_dir/$design.odb, .v and .spef"

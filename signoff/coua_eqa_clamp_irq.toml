@@ -147,6 +147,13 @@ says = "spare_report: FAIL"
 needs = ["build/eco/clamp_irq/final/coua_eqa.def", "build/eco/clamp_irq/map/spare_map", "build/eco/clamp_irq/spare_report/state_clamp_irq.txt", "build/spare/place/spare_cells.txt"]
 
 [[fault]]
+name = "spare_unused_rewired"
+build = "python3 tests/faults/spare_unused_rewired.py --map build/eco/clamp_irq/map/spare_map --state build/eco/clamp_irq/spare_report/state_clamp_irq.txt --def build/eco/clamp_irq/final/coua_eqa.def --state-out build/eco/clamp_irq/spare_report/state_clamp_irq.txt --def-out build/eco/clamp_irq/final/coua_eqa.def"
+command = "make eco-clamp-irq-spare-report-final"
+says = "spare_report: FAIL"
+needs = ["build/eco/clamp_irq/final/coua_eqa.def", "build/eco/clamp_irq/map/spare_map", "build/eco/clamp_irq/spare_report/state_clamp_irq.txt", "build/spare/place/spare_cells.txt"]
+
+[[fault]]
 name = "mask_base_layer"
 build = "python3 tests/faults/mask_base_layer.py --gds build/eco/clamp_irq/final/coua_eqa.gds --top coua_eqa --out build/eco/clamp_irq/final/coua_eqa.gds --fault shape --layer 17/0"
 command = "make eco-clamp-irq-mask-report-only"

@@ -177,13 +177,14 @@ $(IRQ_EDITED) &: $(call content,tools/metal_route.tcl eco/keep_wires.py eco/chec
 	done; \
 	echo "check_wires: FAIL, router violations left after 20 rounds"; exit 1
 
-# The final layout is the checked splice, with the session's routing guides in its database. No repair runs,
-# because a repair would add or resize cells.
+# The final layout is the checked splice, with the session's routing guides and dont_touch marks in its database
+# and extracted as the flow's last stage extracts. No repair runs, because a repair would add or resize cells.
 IRQ_FINAL_DIR := $(IRQ_DIR)/final
 IRQ_FINAL := $(foreach kind,odb def v spef,$(IRQ_FINAL_DIR)/$(DESIGN_TOP).$(kind)) $(IRQ_FINAL_DIR)/scan_chains.txt
 IRQ_GDS := $(IRQ_FINAL_DIR)/$(DESIGN_TOP).gds
 
-$(IRQ_FINAL) &: $(call content,eco/metal_final.tcl $(LIBRARY_INPUTS) $(IRQ_EDITED) $(IRQ_MAP_DIR)/scan_chains.txt)
+$(IRQ_FINAL) &: $(call content,eco/metal_final.tcl $(LIBRARY_INPUTS) flow/settings/finish.tcl $(IRQ_EDITED) \
+		$(IRQ_MAP_DIR)/scan_chains.txt)
 	@rm -rf $(IRQ_FINAL_DIR)
 	@mkdir -p $(IRQ_FINAL_DIR)/logs $(IRQ_FINAL_DIR)/reports
 	$(PHYSICAL_ENV) ECO_EDIT_DIR=$(IRQ_EDIT_DIR) ECO_GUIDES=$(IRQ_EDIT_DIR)/session.guide \
@@ -191,7 +192,7 @@ $(IRQ_FINAL) &: $(call content,eco/metal_final.tcl $(LIBRARY_INPUTS) $(IRQ_EDITE
 		$(PNR) eco/metal_final.tcl > $(IRQ_FINAL_DIR)/logs/metal_final.log 2>&1 \
 		|| { tail -n 5 $(IRQ_FINAL_DIR)/logs/metal_final.log; exit 1; }
 	@grep '^metal_final: ' $(IRQ_FINAL_DIR)/logs/metal_final.log
-	cp $(foreach kind,def v spef,$(IRQ_EDIT_DIR)/$(DESIGN_TOP).$(kind)) $(IRQ_FINAL_DIR)/
+	cp $(IRQ_EDIT_DIR)/$(DESIGN_TOP).def $(IRQ_FINAL_DIR)/
 	cp $(IRQ_MAP_DIR)/scan_chains.txt $(IRQ_FINAL_DIR)/scan_chains.txt
 	{ echo "# change list of $(IRQ_NAME), assembled from the stage reports"; \
 	  echo "## changed register inputs (eco/cone_patch.py)"; \
