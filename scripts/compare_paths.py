@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import difflib
 import gzip
 import re
 import sys
@@ -28,13 +29,20 @@ def number(text):
 # path reports
 
 def read_paths(path):
+    """Paths of a session's report, with those of its chosen pairs when it has them, worst first."""
     if not path.is_file():
         fail(f"{path} is missing")
-    blocks = re.split(r"\n(?=Startpoint: )", path.read_text())
-    paths = [read_path(path, block) for block in blocks if block.startswith("Startpoint: ")]
+    files = [path] + [extra for extra in [path.with_name("pairs.rpt")] if extra.is_file()]
+    paths = {}
+    for name in files:
+        blocks = re.split(r"\n(?=Startpoint: )", name.read_text())
+        for block in blocks:
+            if block.startswith("Startpoint: "):
+                record = read_path(name, block)
+                paths.setdefault((record["start"], record["end"]), record)
     if not paths:
         fail(f"{path} holds no path")
-    return sorted(paths, key=lambda item: item["slack"])
+    return sorted(paths.values(), key=lambda item: item["slack"])
 
 
 def read_path(path, block):
@@ -71,6 +79,7 @@ def read_path(path, block):
             record["points"].append({
                 "section": section, "edge": edge, "pin": pin, "cell": cell, "net": "",
                 "kind": "port" if cell in ("in", "out") else "cell" if fanout else "wire",
+                "fanout": int(fanout) if fanout else None,
                 "cap": number(cap), "slew": number(slew), "delay": number(delay)})
         elif NET.match(text) and record["points"]:
             record["points"][-1]["net"] = NET.match(text).group(1)
@@ -349,10 +358,105 @@ def parallel_runs(victim, index, reach, scale):
     return found
 
 
+# places and spare cells
+
+def read_table(path, columns):
+    if not path.is_file():
+        fail(f"{path} is missing, so the session predates it and must be run again")
+    with path.open() as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows or None in rows[0] or any(column not in rows[0] for column in columns):
+        fail(f"{path} is empty, has a short line or lacks one of {', '.join(columns)}")
+    return rows
+
+
+def read_places(path):
+    """Places by cell; a cell that the session's edits made and left unplaced has none."""
+    places = {}
+    for row in read_table(path, ("cell", "role", "master", "x", "y", "width", "height", "placed")):
+        x, y, width, height = (float(row[key]) for key in ("x", "y", "width", "height"))
+        places[row["cell"]] = {"role": row["role"], "master": row["master"], "x": x, "y": y,
+                               "centre": (x + width / 2, y + height / 2), "box": (x, y, x + width, y + height)}
+        if row["placed"] != "1":
+            places[row["cell"]]["centre"] = None
+    return places
+
+
+def read_wires(path):
+    """Routed length by net (um); a net that the session's edits made is unrouted and has none."""
+    return {row["net"]: None if row["length_um"] == "-" else float(row["length_um"])
+            for row in read_table(path, ("net", "length_um"))}
+
+
+def read_spare_list(path):
+    """Spare groups (region and centre) and spare cells (group and lower left corner), in um."""
+    if not path.is_file():
+        fail(f"{path} is missing")
+    groups = {}
+    cells = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if not fields or fields[0].startswith("#") or fields[0] == "tie":
+            continue
+        if fields[0] == "group" and len(fields) == 5:
+            groups[fields[1]] = {"region": fields[2], "centre": (float(fields[3]), float(fields[4]))}
+        elif fields[0] == "cell" and len(fields) == 7:
+            cells[fields[1]] = {"group": fields[2], "master": fields[3], "x": float(fields[4]), "y": float(fields[5])}
+        else:
+            fail(f"{path}: cannot read '{line.strip()}'")
+    unknown = sorted({cell["group"] for cell in cells.values()} - set(groups))
+    if not cells or unknown:
+        fail(f"{path} has no spare cells or cells of unlisted groups {' '.join(unknown[:3])}")
+    return groups, cells
+
+
+def placed_spares(places, spare_list, label):
+    """The listed spares at their places in one layout, or None when the layout has none of them."""
+    groups, cells = spare_list
+    found = [name for name in cells if name in places]
+    if not found:
+        return None
+    if len(found) != len(cells):
+        fail(f"the {label} layout has {len(found)} of the {len(cells)} listed spare cells")
+    moved = [name for name in found if abs(places[name]["x"] - cells[name]["x"]) > 0.001
+             or abs(places[name]["y"] - cells[name]["y"]) > 0.001]
+    if moved:
+        fail(f"{len(moved)} spare cells of the {label} layout are not at their listed places, for example {moved[0]}")
+    return {name: dict(places[name], group=cells[name]["group"]) for name in found}
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def spares_between(spares, corners, reach):
+    """Spare cells whose box meets the box of the given points grown by reach (um)."""
+    left = min(point[0] for point in corners) - reach
+    right = max(point[0] for point in corners) + reach
+    bottom = min(point[1] for point in corners) - reach
+    top = max(point[1] for point in corners) + reach
+    return sorted(name for name, cell in spares.items()
+                  if cell["box"][0] < right and cell["box"][2] > left and cell["box"][1] < top and cell["box"][3] > bottom)
+
+
+def nearest_group(spares, spare_list, point):
+    groups = spare_list[0]
+    name = min(groups, key=lambda group: distance(groups[group]["centre"], point))
+    cell = min(spares, key=lambda spare: distance(spares[spare]["centre"], point))
+    return name, distance(groups[name]["centre"], point), cell, distance(spares[cell]["centre"], point)
+
+
+def group_counts(names, spares):
+    counts = defaultdict(int)
+    for name in names:
+        counts[spares[name]["group"]] += 1
+    return " ".join(f"{group}:{count}" for group, count in sorted(counts.items()))
+
+
 # comparison
 
 def paired(before, after, count):
-    """The worst paths of either layout, matched by start and end, with the same pins in both."""
+    """The worst paths of either layout, matched by start and end."""
     keyed = [{(path["start"], path["end"]): path for path in paths} for paths in (before, after)]
     keys = []
     for paths in (before, after):
@@ -362,24 +466,81 @@ def paired(before, after, count):
     pairs = []
     for key in keys:
         if key not in keyed[0] or key not in keyed[1]:
-            fail(f"the path {key[0]} to {key[1]} is reported for one layout only")
-        old, new = keyed[0][key], keyed[1][key]
-        if [(p["pin"], p["edge"]) for p in old["points"]] != [(p["pin"], p["edge"]) for p in new["points"]]:
-            fail(f"the path {key[0]} to {key[1]} runs through other pins in the second layout")
-        pairs.append((old, new))
+            fail(f"the path {key[0]} to {key[1]} is reported for one layout only; "
+                 f"run both sessions again with the file of 'compare_paths.py pairs' in PATHS_PAIRS")
+        pairs.append((keyed[0][key], keyed[1][key]))
     return pairs
 
 
+def function(master):
+    """A library cell's function, without its drive strength and threshold voltage."""
+    if master in ("in", "out"):
+        return "port"
+    return re.sub(r"x[0-9p]+f?(_.*)?$", "", master)
+
+
+def path_stages(path):
+    """The path as stages, each the wire into one cell or port and the cell's own arc."""
+    stages = []
+    for point in path["points"]:
+        owner = point["pin"].rsplit("/", 1)[0]
+        part = point["section"].split()[0]
+        if stages and stages[-1]["cell"] == owner and stages[-1]["part"] == part:
+            stages[-1]["points"].append(point)
+        else:
+            stages.append({"part": part, "section": point["section"], "cell": owner, "master": point["cell"],
+                           "points": [point]})
+    for stage in stages:
+        points = stage["points"]
+        arcs = [point for point in points if point["kind"] != "wire"]
+        stage["wire"] = sum((point["delay"] for point in points if point["kind"] == "wire"), 0.0)
+        stage["arc"] = sum((point["delay"] for point in arcs), 0.0)
+        stage["pins"] = "-".join(point["pin"].rsplit("/", 1)[-1] for point in points if "/" in point["pin"])
+        stage["edge"] = points[-1]["edge"]
+        stage["slew"] = points[-1]["slew"]
+        stage["cap"] = arcs[-1]["cap"] if arcs else None
+        stage["fanout"] = arcs[-1]["fanout"] if arcs else None
+        stage["net"] = arcs[-1]["net"] if arcs else ""
+        stage["key"] = function(stage["master"])
+    return stages
+
+
+def stage_row(part, old, new):
+    sign = 1 if part == "capture" else -1
+    if old and new:
+        if old["cell"] != new["cell"]:
+            status = "matched"
+        else:
+            status = "same" if old["master"] == new["master"] else "sized"
+    else:
+        status = "before only" if old else "after only"
+    row = {"section": (old or new)["section"], "status": status, "kind": "stage",
+           "share": sign * ((new["wire"] + new["arc"] if new else 0.0) - (old["wire"] + old["arc"] if old else 0.0))}
+    for label, stage in (("before", old), ("after", new)):
+        for key in ("cell", "master", "pins", "net"):
+            row[f"{key}_{label}"] = stage[key] if stage else ""
+        for key in ("wire", "arc", "slew", "cap", "fanout"):
+            row[f"{key}_{label}"] = stage[key] if stage else None
+    row["edge"] = old["edge"] + new["edge"] if old and new and old["edge"] != new["edge"] else (new or old)["edge"]
+    return row
+
+
 def stage_rows(before, after):
-    """Each point's change and its share of the slack change (ps)."""
+    """The two paths' stages, aligned by cell function, each with its share of the slack change (ps).
+    The edge is left out of the match, because a path can pass the same cells with the other polarity."""
+    stages = [path_stages(before), path_stages(after)]
     rows = []
-    for old, new in zip(before["points"], after["points"]):
-        sign = 1 if old["section"].startswith("capture") else -1
-        rows.append({"section": old["section"], "pin": old["pin"], "edge": old["edge"], "cell": old["cell"],
-                     "net": old["net"], "kind": old["kind"], "delay_before": old["delay"],
-                     "delay_after": new["delay"], "slew_before": old["slew"], "slew_after": new["slew"],
-                     "cap_before": old["cap"], "cap_after": new["cap"],
-                     "share": sign * (new["delay"] - old["delay"])})
+    for part in ("launch", "data", "capture"):
+        old = [stage for stage in stages[0] if stage["part"] == part]
+        new = [stage for stage in stages[1] if stage["part"] == part]
+        matcher = difflib.SequenceMatcher(None, [stage["key"] for stage in old], [stage["key"] for stage in new],
+                                          autojunk=False)
+        for tag, first, last, other_first, other_last in matcher.get_opcodes():
+            if tag == "equal":
+                rows += [stage_row(part, one, two) for one, two in zip(old[first:last], new[other_first:other_last])]
+            else:
+                rows += [stage_row(part, one, None) for one in old[first:last]]
+                rows += [stage_row(part, None, two) for two in new[other_first:other_last]]
     for key in sorted(set(before["checks"]) | set(after["checks"])):
         if key not in before["checks"] or key not in after["checks"]:
             fail(f"'{key}' stands in only one report of the path to {before['end']}")
@@ -388,10 +549,14 @@ def stage_rows(before, after):
             if change:
                 fail(f"the {key} of the path to {before['end']} moved")
             continue
-        rows.append({"section": key.split()[0], "pin": key.split(" ", 1)[1], "edge": "", "cell": "", "net": "",
-                     "kind": "check", "delay_before": before["checks"][key], "delay_after": after["checks"][key],
-                     "slew_before": None, "slew_after": None, "cap_before": None, "cap_after": None,
-                     "share": change if key.startswith("capture") else -change})
+        row = {"section": key.split()[0], "status": "check", "kind": "check", "edge": "",
+               "share": change if key.startswith("capture") else -change}
+        for label in ("before", "after"):
+            row.update({f"{name}_{label}": "" for name in ("cell", "master", "pins", "net")})
+            row.update({f"{name}_{label}": None for name in ("wire", "slew", "cap", "fanout")})
+        row["cell_before"] = row["cell_after"] = key.split(" ", 1)[1]
+        row["arc_before"], row["arc_after"] = before["checks"][key], after["checks"][key]
+        rows.append(row)
     total = sum(row["share"] for row in rows)
     change = after["slack"] - before["slack"]
     if abs(total - change) > 0.002 * len(rows):
@@ -413,6 +578,45 @@ def share_groups(rows):
     return groups
 
 
+def add_places(rows, places, wires, spares, spare_list, reach):
+    """Give each stage its cell's place, the step from the stage before, the routed length of the nets into
+    and out of it, and the spare cells around it, in each layout."""
+    for label, index in (("before", 0), ("after", 1)):
+        previous = length = None
+        for row in rows:
+            row[f"x_{label}"] = row[f"y_{label}"] = row[f"step_{label}"] = row[f"length_{label}"] = None
+            row[f"length_in_{label}"] = None
+            row[f"spares_{label}"] = row[f"nearest_{label}"] = ""
+            cell = row[f"cell_{label}"]
+            if row["kind"] == "check" or not cell:
+                continue
+            place = places[index].get(cell)
+            if place is None and "/" not in cell and row[f"master_{label}"] in ("in", "out") \
+                    or place is not None and place["centre"] is None:
+                previous = length = None
+                continue
+            if place is None:
+                fail(f"no place of {cell} in the {label} session")
+            row[f"x_{label}"], row[f"y_{label}"] = place["centre"]
+            if previous is not None:
+                row[f"step_{label}"] = distance(previous, place["centre"])
+                row[f"length_in_{label}"] = length
+            net = row[f"net_{label}"]
+            if net:
+                if net not in wires[index]:
+                    fail(f"no routed length of {net} in the {label} session")
+                row[f"length_{label}"] = wires[index][net]
+            if spares[index] is not None:
+                corners = [place["centre"]] + ([previous] if previous is not None else [])
+                near = spares_between(spares[index], corners, reach)
+                group, group_distance, spare, spare_distance = nearest_group(spares[index], spare_list,
+                                                                             place["centre"])
+                row[f"spares_{label}"] = group_counts(near, spares[index])
+                row[f"nearest_{label}"] = f"{group} {group_distance:.1f} um, {spare} {spare_distance:.1f} um"
+            previous = place["centre"]
+            length = row[f"length_{label}"]
+
+
 def show(value, digits=3):
     return "" if value is None else f"{value:.{digits}f}"
 
@@ -424,86 +628,199 @@ def write_table(path, header, rows):
         writer.writerows(rows)
 
 
+STAGE_COLUMNS = ["section", "status", "edge", "cell_before", "cell_after", "master_before", "master_after",
+                 "pins_before", "pins_after", "net_before", "net_after", "wire_before", "wire_after", "arc_before",
+                 "arc_after", "slew_before", "slew_after", "cap_before", "cap_after", "fanout_before",
+                 "fanout_after", "x_before", "y_before", "x_after", "y_after", "step_before", "step_after",
+                 "length_in_before", "length_in_after", "length_before", "length_after", "spares_before", "spares_after", "nearest_before",
+                 "nearest_after", "share"]
+
+
+def load_list(report, places, net):
+    loads = []
+    for pin in sorted(report[net]["loads"]):
+        owner = pin.rsplit("/", 1)[0]
+        loads.append(f"{places[owner]['master'] if owner in places else '?'} {pin}")
+    return loads
+
+
 def compare(args):
     before = read_paths(args.before / "paths.rpt")
     after = read_paths(args.after / "paths.rpt")
     print(f"compare_paths: {len(before)} and {len(after)} paths read")
     pairs = paired(before, after, args.paths)
+    places = [read_places(args.before / "places.tsv"), read_places(args.after / "places.tsv")]
+    wires = [read_wires(args.before / "wires.tsv"), read_wires(args.after / "wires.tsv")]
+    spares = [None, None]
+    spare_list = None
+    if args.spares:
+        spare_list = read_spare_list(args.spares)
+        spares = [placed_spares(places[0], spare_list, "first"), placed_spares(places[1], spare_list, "second")]
+        if spares == [None, None]:
+            fail(f"neither layout has the spare cells of {args.spares}; set PATHS_NEAR in the sessions")
+        print(f"compare_paths: {len(spare_list[1])} spare cells in {len(spare_list[0])} groups, placed in the "
+              + " and ".join(label for label, found in zip(("first", "second"), spares) if found) + " layout")
 
     # slack of the worst paths, split by part of the path
     rows = []
     print(f"\n{'startpoint':<41} {'endpoint':<38} {'before':>8} {'after':>8} {'change':>7}"
-          f" {'common':>7} {'launch':>7} {'data':>7} {'capture':>7} {'checks':>7}")
+          f" {'common':>7} {'launch':>7} {'data':>7} {'capture':>7} {'checks':>7} stages")
+    table = {}
     for old, new in pairs:
-        groups = share_groups(stage_rows(old, new))
+        table[old["end"], old["start"]] = stage_list = stage_rows(old, new)
+        add_places(stage_list, places, wires, spares, spare_list, args.spare_reach)
+        groups = share_groups(stage_list)
         values = [old["slack"], new["slack"], new["slack"] - old["slack"]] + \
             [groups[key] for key in ("common", "launch", "data", "capture", "checks")]
-        rows.append([old["start"], old["end"]] + [f"{value:.3f}" for value in values])
+        counts = defaultdict(int)
+        for row in stage_list:
+            if row["kind"] == "stage":
+                counts[row["status"]] += 1
+        shape = ", ".join(f"{count} {status}" for status, count in sorted(counts.items()))
+        rows.append([old["start"], old["end"]] + [f"{value:.3f}" for value in values] + [shape])
         print(f"{old['start']:<41} {old['end']:<38} {values[0]:>8.3f} {values[1]:>8.3f}"
-              + "".join(f" {value:>+7.3f}" for value in values[2:]))
+              + "".join(f" {value:>+7.3f}" for value in values[2:]) + f" {shape}")
     write_table(args.out / "paths.tsv", ["startpoint", "endpoint", "slack_before", "slack_after", "change",
-                                         "common_clock", "launch_clock", "data", "capture_clock", "checks"], rows)
+                                         "common_clock", "launch_clock", "data", "capture_clock", "checks",
+                                         "stages"], rows)
+
+    # data stages, wire delay and routed length of those paths
+    print(f"\n{'endpoint':<38} {'stages':>6} {'after':>6} {'wire ps':>8} {'after':>7} {'net um':>7} {'after':>7}"
+          f" {'box um':>11} {'after':>11}")
+    for (end, start), path_rows in table.items():
+        data = [row for row in path_rows if row["section"] == "data" and row["kind"] == "stage"]
+        values = []
+        for label in ("before", "after"):
+            cells = [row for row in data if row[f"cell_{label}"]]
+            corners = [(row[f"x_{label}"], row[f"y_{label}"]) for row in cells if row[f"x_{label}"] is not None]
+            box = (max(x for x, y in corners) - min(x for x, y in corners),
+                   max(y for x, y in corners) - min(y for x, y in corners))
+            values.append((len(cells) - 1, sum(row[f"wire_{label}"] for row in cells),
+                           sum(row[f"length_{label}"] or 0.0 for row in cells), box))
+        print(f"{end:<38} {values[0][0]:>6} {values[1][0]:>6} {values[0][1]:>8.3f} {values[1][1]:>7.3f}"
+              f" {values[0][2]:>7.1f} {values[1][2]:>7.1f} {values[0][3][0]:>5.1f}x{values[0][3][1]:<5.1f}"
+              f" {values[1][3][0]:>5.1f}x{values[1][3][1]:<5.1f}")
 
     # every stage of those paths
-    columns = ["section", "pin", "edge", "cell", "net", "kind", "delay_before", "delay_after", "slew_before",
-               "slew_after", "cap_before", "cap_after", "share"]
-    rows = [[old["end"]] + [show(row[key]) if row[key] is None or isinstance(row[key], float) else row[key]
-                            for key in columns]
-            for old, new in pairs for row in stage_rows(old, new)]
-    write_table(args.out / "stages.tsv", ["endpoint"] + columns, rows)
+    rows = [[end, start] + [show(row[key]) if row[key] is None or isinstance(row[key], float) else row[key]
+                            for key in STAGE_COLUMNS]
+            for (end, start), path_rows in table.items() for row in path_rows]
+    write_table(args.out / "stages.tsv", ["endpoint", "startpoint"] + STAGE_COLUMNS, rows)
 
     # worst path, stage by stage
     old, new = pairs[0]
+    stage_list = table[old["end"], old["start"]]
     print(f"\ncompare_paths: stages of {old['start']} to {old['end']} with a share of "
-          f"{args.threshold} ps or more")
-    print(f"{'section':<15} {'pin':<46} {'kind':<5} {'before':>8} {'after':>8} {'share':>7}"
-          f" {'slew':>8} {'after':>8} {'cap':>7} {'after':>7}")
+          f"{args.threshold} ps or more (wire and arc delay, ps; place of the cell, um)")
+    print(f"{'section':<14} {'status':<11} {'cell before':<28} {'cell after':<28} {'before':>15} {'after':>15}"
+          f" {'share':>7} {'slew':>13} {'load fF':>11} {'fo':>5} {'place before':>13} {'place after':>13}")
     rest = 0.0
-    for row in stage_rows(old, new):
+    for row in stage_list:
         if abs(row["share"]) < args.threshold:
             rest += row["share"]
             continue
-        print(f"{row['section']:<15} {row['pin']:<46} {row['kind']:<5} {row['delay_before']:>8.3f}"
-              f" {row['delay_after']:>8.3f} {row['share']:>+7.3f} {show(row['slew_before']):>8}"
-              f" {show(row['slew_after']):>8} {show(row['cap_before']):>7} {show(row['cap_after']):>7}")
-    print(f"{'rest':<15} {'stages below that':<46} {'':<5} {'':>8} {'':>8} {rest:>+7.3f}")
-    print(f"{'total':<15} {'slack':<46} {'':<5} {old['slack']:>8.3f} {new['slack']:>8.3f}"
+        delays = [f"{show(row['wire_' + label], 1):>6} {show(row['arc_' + label], 1):>7}" if row["kind"] == "stage"
+                  else f"{show(row['arc_' + label], 1):>14}" for label in ("before", "after")]
+        slews = f"{show(row['slew_before'], 1):>6} {show(row['slew_after'], 1):>6}"
+        caps = f"{show(row['cap_before'], 2):>5} {show(row['cap_after'], 2):>5}"
+        fanouts = f"{row['fanout_before'] or '':>2} {row['fanout_after'] or '':>2}"
+        spots = [f"{row['x_' + label]:.1f},{row['y_' + label]:.1f}" if row["x_" + label] is not None else ""
+                 for label in ("before", "after")]
+        names = [f"{row['cell_' + label][-18:]} {function(row['master_' + label]) if row['master_' + label] else ''}"
+                 for label in ("before", "after")]
+        print(f"{row['section']:<14} {row['status']:<11} {names[0]:<28} {names[1]:<28} {delays[0]:>15}"
+              f" {delays[1]:>15} {row['share']:>+7.3f} {slews:>13} {caps:>11} {fanouts:>5} {spots[0]:>13}"
+              f" {spots[1]:>13}")
+    print(f"{'rest':<14} {'':<11} {'stages below that':<28} {'':<28} {'':>15} {'':>15} {rest:>+7.3f}")
+    print(f"{'total':<14} {'':<11} {'slack':<28} {'':<28} {old['slack']:>15.3f} {new['slack']:>15.3f}"
           f" {new['slack'] - old['slack']:>+7.3f}")
 
-    # side inputs of the worst path whose slew moved
+    # loads of that path's nets that differ
+    reports = [read_net_report(args.before / "nets.rpt"), read_net_report(args.after / "nets.rpt")]
+    print(f"\ncompare_paths: nets of that path whose loads differ in number or cell")
+    rows = []
+    for row in stage_list:
+        if row["kind"] != "stage" or not (row["net_before"] or row["net_after"]) \
+                or any(listed[2:4] == [row["net_before"], row["net_after"]] for listed in rows):
+            continue
+        lists = []
+        for label, index in (("before", 0), ("after", 1)):
+            net = row[f"net_{label}"]
+            if net and net not in reports[index]:
+                fail(f"net {net} is missing from the {label} session's net report")
+            lists.append(load_list(reports[index], places[index], net) if net else [])
+        functions = [sorted(function(load.split()[0]) for load in loads) for loads in lists]
+        rows.append([row["cell_before"], row["cell_after"], row["net_before"], row["net_after"], len(lists[0]),
+                     len(lists[1]), "; ".join(lists[0]), "; ".join(lists[1])])
+        if functions[0] != functions[1]:
+            print(f"{row['net_before'] or '-'} ({len(lists[0])} loads) then {row['net_after'] or '-'}"
+                  f" ({len(lists[1])} loads)")
+            for label, loads in zip(("before", "after"), lists):
+                more = f"; {len(loads) - args.neighbours * 2} more" if len(loads) > args.neighbours * 2 else ""
+                print(f"  {label}: {'; '.join(loads[:args.neighbours * 2]) or 'none'}{more}")
+    write_table(args.out / "loads.tsv", ["cell_before", "cell_after", "net_before", "net_after", "loads_before",
+                                         "loads_after", "list_before", "list_after"], rows)
+
+    # side inputs of that path whose slew moved
     pins = [read_pins(args.before / "pins.tsv"), read_pins(args.after / "pins.tsv")]
-    side = side_inputs(old, pins[0])
+    side = [{row["pin"]: row for row in side_inputs(path, pin_table)} for path, pin_table in zip((old, new), pins)]
     rows = []
     print(f"\ncompare_paths: side inputs of that path whose worst slew moved by {args.slew_threshold} ps or more")
-    print(f"{'pin':<24} {'net':<12} {'rise':>8} {'after':>8} {'fall':>8} {'after':>8}")
-    for row in side:
-        other = pins[1].get(row["pin"])
-        if other is None or other["net"] != row["net"]:
-            fail(f"side input {row['pin']} is not on net {row['net']} in the second layout")
-        values = [float(row["slew_rise"]), float(other["slew_rise"]), float(row["slew_fall"]),
-                  float(other["slew_fall"])]
-        rows.append([row["pin"], row["net"]] + [f"{value:.3f}" for value in values])
-        if max(abs(values[1] - values[0]), abs(values[3] - values[2])) >= args.slew_threshold:
-            print(f"{row['pin']:<24} {row['net']:<12} {values[0]:>8.3f} {values[1]:>8.3f}"
-                  f" {values[2]:>8.3f} {values[3]:>8.3f}")
-    write_table(args.out / "side_inputs.tsv", ["pin", "net", "rise_before", "rise_after", "fall_before",
-                                               "fall_after"], rows)
+    print(f"{'pin before':<30} {'pin after':<30} {'rise':>8} {'after':>8} {'fall':>8} {'after':>8}")
+    for row in stage_list:
+        if row["kind"] != "stage" or not row["cell_before"] or not row["cell_after"]:
+            continue
+        names = [{pin.rsplit("/", 1)[1]: pin for pin in side[index] if pin.rsplit("/", 1)[0] == row[f"cell_{label}"]}
+                 for label, index in (("before", 0), ("after", 1))]
+        for short in sorted(set(names[0]) & set(names[1])):
+            first, second = side[0][names[0][short]], side[1][names[1][short]]
+            if any(listed[:2] == [first["pin"], second["pin"]] for listed in rows):
+                continue
+            values = [float(first["slew_rise"]), float(second["slew_rise"]), float(first["slew_fall"]),
+                      float(second["slew_fall"])]
+            rows.append([first["pin"], second["pin"], first["net"], second["net"]] + [f"{value:.3f}" for value in values])
+            if max(abs(values[1] - values[0]), abs(values[3] - values[2])) >= args.slew_threshold:
+                print(f"{first['pin']:<30} {second['pin']:<30} {values[0]:>8.3f} {values[1]:>8.3f}"
+                      f" {values[2]:>8.3f} {values[3]:>8.3f}")
+    write_table(args.out / "side_inputs.tsv", ["pin_before", "pin_after", "net_before", "net_after", "rise_before",
+                                               "rise_after", "fall_before", "fall_after"], rows)
+
+    # spare cells around the worst paths
+    if spare_list is not None:
+        print(f"\ncompare_paths: spare cells within {args.spare_reach} um of the box of each worst path's data cells")
+        rows = []
+        for (end, start), path_rows in table.items():
+            for label, index in (("before", 0), ("after", 1)):
+                if spares[index] is None:
+                    continue
+                corners = [(row[f"x_{label}"], row[f"y_{label}"]) for row in path_rows
+                           if row["section"] == "data" and row[f"x_{label}"] is not None]
+                near = spares_between(spares[index], corners, args.spare_reach)
+                hops = [row for row in path_rows if row[f"spares_{label}"]]
+                rows.append([start, end, label, len(near), group_counts(near, spares[index]), len(hops),
+                             "; ".join(f"{row[f'cell_{label}']} {row[f'spares_{label}']}" for row in hops)])
+                print(f"{end:<38} {label:<6} {len(near):>3} in the box ({group_counts(near, spares[index]) or '-'}),"
+                      f" {len(hops)} stages with spares between driver and load"
+                      + "".join(f"\n    {row[f'cell_{label}']} ({row['section']}): {row[f'spares_{label}']},"
+                                f" {show(row[f'step_{label}'], 1)} um from its driver, net {show(row[f'length_in_{label}'], 1)}"
+                                f" um; first layout {show(row['step_before'], 1)} and {show(row['length_in_before'], 1)} um"
+                                for row in hops))
+        write_table(args.out / "spares.tsv", ["startpoint", "endpoint", "layout", "spares_in_box", "groups",
+                                              "stages_with_spares", "stages"], rows)
+
     if args.before_spef is None or args.after_spef is None:
         print(f"compare_paths: no extractions given, so no net table; tables written to {args.out}")
         return
 
-    # nets of the worst path and its side inputs, in the net reports and the parasitics
-    order = []
-    for name in path_nets(old, ("launch", "capture", "data")) + [row["net"] for row in side]:
-        if name not in order:
-            order.append(name)
-    reports = [read_net_report(args.before / "nets.rpt"), read_net_report(args.after / "nets.rpt")]
-    spef = [read_spef(args.before_spef, set(order))[0], read_spef(args.after_spef, set(order))[0]]
-    for name in order:
-        for source in reports + spef:
-            if name not in source:
-                fail(f"net {name} is missing from a net report or an extraction")
-    print(f"compare_paths: {len(order)} nets read from both extractions")
+    # nets of the worst path, in the parasitics, stage by stage
+    wanted = [{row["net_" + label] for row in stage_list if row["kind"] == "stage" and row["net_" + label]}
+              for label in ("before", "after")]
+    spef = [read_spef(args.before_spef, wanted[0])[0], read_spef(args.after_spef, wanted[1])[0]]
+    for index, names in enumerate(wanted):
+        missing = sorted(names - set(spef[index]))
+        if missing:
+            fail(f"{len(missing)} nets of the path are missing from extraction {index + 1}, for example {missing[0]}")
+    print(f"compare_paths: {len(wanted[0])} and {len(wanted[1])} nets read from the extractions")
 
     routes = changed = None
     if args.before_def and args.after_def:
@@ -517,40 +834,57 @@ def compare(args):
         print(f"compare_paths: {len(changed)} nets differ between the two routed DEFs")
 
     rows = []
-    print(f"\n{'net':<26} {'total':>8} {'after':>8} {'ground':>8} {'coupled':>8} {'wires':<7} loads and neighbours")
-    for name in order:
-        first, second = spef[0][name], spef[1][name]
-        same_wires = sorted(first["resistors"]) == sorted(second["resistors"])
-        added = sorted(reports[1][name]["loads"] - reports[0][name]["loads"])
-        removed = sorted(reports[0][name]["loads"] - reports[1][name]["loads"])
-        notes = [f"added {pin}" for pin in added] + [f"removed {pin}" for pin in removed]
-        steps = sorted(((second["neighbours"].get(other, 0.0) - first["neighbours"].get(other, 0.0), other)
-                        for other in set(first["neighbours"]) | set(second["neighbours"])),
-                       key=lambda item: -abs(item[0]))
-        coupling = [f"coupling to {other} {step:+.4f} fF" for step, other in steps if abs(step) >= args.cap_threshold]
-        beside = []
-        total_step = second["total"] - first["total"]
-        if routes is not None and abs(total_step) >= args.cap_threshold and name not in changed:
-            victim = wire_segments(routes[1][name])
-            runs = [parallel_runs(victim, indexes[index], reach, scale) for index in (0, 1)]
-            shifts = sorted(((runs[1].get(other, 0.0) - runs[0].get(other, 0.0), other)
-                             for other in set(runs[0]) | set(runs[1]) if other != name),
-                            key=lambda item: -abs(item[0]))
-            beside = [f"rerouted {other} runs {runs[0].get(other, 0.0):.2f} then {runs[1].get(other, 0.0):.2f} um"
-                      f" beside it" for length, other in shifts if abs(length) >= 0.1]
-        wires = "same" if same_wires else "changed"
-        rows.append([name, f"{first['total']:.4f}", f"{second['total']:.4f}",
-                     f"{second['ground'] - first['ground']:+.4f}", f"{second['coupled'] - first['coupled']:+.4f}",
-                     wires, "" if routes is None else "changed" if name in changed else "same",
-                     "; ".join(notes + coupling + beside)])
-        if abs(total_step) >= args.cap_threshold or added or removed:
-            shown = notes + coupling[:args.neighbours] + beside[:args.neighbours]
-            print(f"{name:<26} {first['total']:>8.4f} {second['total']:>8.4f}"
-                  f" {second['ground'] - first['ground']:>+8.4f} {second['coupled'] - first['coupled']:>+8.4f}"
-                  f" {wires:<7} {'; '.join(shown)}")
-    write_table(args.out / "nets.tsv", ["net", "total_before_ff", "total_after_ff", "ground_change_ff",
-                                        "coupled_change_ff", "resistors", "routing", "notes"], rows)
+    print(f"\n{'net before':<22} {'net after':<22} {'total':>7} {'after':>7} {'ground':>7} {'after':>7}"
+          f" {'coupled':>7} {'after':>7} {'um':>6} {'after':>6}  largest neighbours")
+    for row in stage_list:
+        if row["kind"] != "stage" or not row["net_before"] or not row["net_after"] \
+                or any(listed[:2] == [row["net_before"], row["net_after"]] for listed in rows):
+            continue
+        names = (row["net_before"], row["net_after"])
+        first, second = spef[0][names[0]], spef[1][names[1]]
+        notes = []
+        if names[0] == names[1]:
+            steps = sorted(((second["neighbours"].get(other, 0.0) - first["neighbours"].get(other, 0.0), other)
+                            for other in set(first["neighbours"]) | set(second["neighbours"])),
+                           key=lambda item: -abs(item[0]))
+            notes = [f"coupling to {other} {step:+.4f} fF" for step, other in steps if abs(step) >= args.cap_threshold]
+            if routes is not None and abs(second["total"] - first["total"]) >= args.cap_threshold \
+                    and names[0] not in changed:
+                victim = wire_segments(routes[1][names[0]])
+                runs = [parallel_runs(victim, indexes[index], reach, scale) for index in (0, 1)]
+                shifts = sorted(((runs[1].get(other, 0.0) - runs[0].get(other, 0.0), other)
+                                 for other in set(runs[0]) | set(runs[1]) if other != names[0]),
+                                key=lambda item: -abs(item[0]))
+                notes += [f"rerouted {other} runs {runs[0].get(other, 0.0):.2f} then {runs[1].get(other, 0.0):.2f} um"
+                          f" beside it" for length, other in shifts if abs(length) >= 0.1]
+        else:
+            for label, net in zip(("before", "after"), (first, second)):
+                largest = sorted(net["neighbours"].items(), key=lambda item: -item[1])[:args.neighbours]
+                notes.append(f"{label} " + ", ".join(f"{other} {value:.3f}" for other, value in largest))
+        values = [first["total"], second["total"], first["ground"], second["ground"], first["coupled"],
+                  second["coupled"]]
+        lengths = [row["length_before"], row["length_after"]]
+        rows.append(list(names) + [f"{value:.4f}" for value in values] + [show(value) for value in lengths]
+                    + ["; ".join(notes)])
+        if abs(second["total"] - first["total"]) >= args.cap_threshold:
+            print(f"{names[0]:<22} {names[1]:<22}" + "".join(f" {value:>7.3f}" for value in values)
+                  + f" {show(lengths[0], 1):>6} {show(lengths[1], 1):>6}  {'; '.join(notes[:args.neighbours])}")
+    write_table(args.out / "nets.tsv", ["net_before", "net_after", "total_before_ff", "total_after_ff",
+                                        "ground_before_ff", "ground_after_ff", "coupled_before_ff",
+                                        "coupled_after_ff", "length_before_um", "length_after_um", "notes"], rows)
     print(f"compare_paths: tables written to {args.out}")
+
+
+def pairs(args):
+    """Start and end of the worst paths of either session, for PATHS_PAIRS."""
+    keys = []
+    for folder in args.session:
+        for path in read_paths(folder / "paths.rpt")[:args.paths]:
+            if (path["start"], path["end"]) not in keys:
+                keys.append((path["start"], path["end"]))
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    args.out.write_text("".join(f"{{{start}}} {{{end}}}\n" for start, end in keys))
+    print(f"compare_paths: {len(keys)} pairs written to {args.out}")
 
 
 def patch(args):
@@ -624,7 +958,14 @@ def main():
     step.add_argument("--cap-threshold", type=float, default=0.002, help="smallest capacitance step listed, fF")
     step.add_argument("--reach", type=float, default=0.1, help="same-layer neighbour distance, um")
     step.add_argument("--neighbours", type=int, default=3, help="neighbours printed per net, all go to nets.tsv")
+    step.add_argument("--spares", type=Path, help="spare cell list, to find spares beside the paths' cells")
+    step.add_argument("--spare-reach", type=float, default=1.0, help="margin around a driver and its load, um")
     step.add_argument("--out", type=Path, required=True, help="folder for the tables")
+
+    step = commands.add_parser("pairs", help="write the worst start and end pairs of some sessions")
+    step.add_argument("--session", type=Path, action="append", required=True)
+    step.add_argument("--paths", type=int, default=5)
+    step.add_argument("--out", type=Path, required=True, help="file for PATHS_PAIRS")
 
     step = commands.add_parser("patch", help="write the second extraction's parasitics of the path nets")
     step.add_argument("--before", type=Path, required=True, help="session folder of the first layout")
@@ -642,6 +983,8 @@ def main():
     if args.command == "compare":
         args.out.mkdir(parents=True, exist_ok=True)
         compare(args)
+    elif args.command == "pairs":
+        pairs(args)
     elif args.command == "patch":
         patch(args)
     else:
