@@ -352,3 +352,58 @@ points, which release 1.3 answers.
        DSP port cells, with the reason in the specification.
      - the base's TT hold (+3.9 ps in ``shift``, at the DSP port registers) and
        ``scan_clk`` insertion (338 ps at SS) in ``runs/011_production_base.rst``
+
+The metal-only fix of release 1.4 was reviewed before its layout, with the
+requirements, the plan, the base's records and the RTL that it changes. The review
+found four faults, and the plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - Every changed path was given a whole period. The write and read cones start at
+       AXI inputs with 847 ps of input delay, leaving 980 ps, of which the base's
+       decode takes about 800 ps, and a metal-only fix cannot resize a cell as
+       release 1.1 did to close the same cones. Taps also load the base's paths.
+     - high
+     - A budget per changed endpoint from the base's routed SS slack, the mapped
+       cones timed on the base's placement with estimated parasitics before routing,
+       the tapped nets' worst slack with and without the patch, and a tapped critical
+       net behind a spare ``BUFx2`` (none was needed).
+     - ``make eco-clamp-irq-map`` (``budget.rpt``), sign-off setup at SS;
+       ``runs/012_clamp_interrupt.rst``
+   * - F2
+     - Used spare flops keep their ``spare_*`` names, but the layout proof pairs
+       registers by name and the floorplan and scan check leaves every ``spare_*``
+       flop out, so the proof misses ``irq_status[2]`` and the chain check finds two
+       listed flops that are not in the layout.
+     - medium
+     - The mapping step writes ``eco/clamp_irq/spare_map``, which the proof, the
+       chain list, the floorplan and scan check and the spare report read. Flop
+       queries leave out only spare flops whose clock pin is tied.
+     - the layout proof with the map, ``make eco-clamp-irq-check-floorplan`` (fails
+       on the fix's DEF with the base's chain list), ``make irq-scan-shift``, the
+       spare report's planted used spare still tied
+   * - F3
+     - A ``nets_rerouted`` goal of the edited nets alone fails, because release 1.1
+       edited 905 nets and sign-off counted 1,163.
+     - medium
+     - The goal counts every edited net (tapped, tie, clock leaf, scan-enable,
+       scan-input and new nets, 55 in all) with an allowance from release 1.1's
+       ratio, 70 in all, written in the configuration before the run.
+     - sign-off's ``nets_rerouted`` goal in ``signoff/coua_eqa_clamp_irq.toml``
+   * - F4
+     - Firmware of 1.3 that writes ``IRQ_ENABLE`` as ``0xFFFFFFFF`` and clears only
+       bits 0 and 1 sees ``cfg_irq`` held high by ``clamp_hit`` on 1.4.
+     - low
+     - The interface states that reserved bits are written 0 from release 1.4, and
+       the integration notes name the change of bit 2.
+     - the bench test ``clamp_irq_firmware_1_3``, which writes ``IRQ_ENABLE`` all
+       ones and clears only bits 0 and 1 (sign-off's bench and ``make
+       eco-clamp-irq-bench-checks``), *Coua-EQA interface*, section Interrupt, and
+       the integration notes

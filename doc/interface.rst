@@ -53,6 +53,10 @@ cycles stay the same counts, so on ``clk_core`` and ``clk_cfg`` they take less t
      - 625 MHz
      - 1.6 ns
 
+Release 1.3, the production base, has release 1.1's clocks, ports and registers.
+Release 1.4 adds only the interrupt source ``clamp_hit`` (see Interrupt), and
+everything else in this document holds for both.
+
 The AXI4-Lite ports are timed on ``clk_cfg``, which is not an output of the block.
 ``cfg_phase`` tells the integrator which ``clk_core`` edges are ``clk_cfg`` edges: it
 is high exactly in the ``clk_core`` cycles that end on a ``clk_cfg`` rising edge. Use
@@ -274,7 +278,7 @@ the faster clocks. The DSP and scan budgets are unchanged.
    :header-rows: 1
 
    * - Ports
-     - Budget max / min, releases 1.0 and 1.1
+     - Budget max / min, releases 1.0, 1.1, 1.3 and 1.4
      - Budget max / min, 1.25 GHz grade
    * - ``afe_ctle_peak``, ``cfg_phase``
      - 470 / 0 ps
@@ -322,8 +326,11 @@ read-write registers. In ``COMMAND`` and ``TRIGGER`` a bit acts only if its byte
 strobed.
 
 When a read and a write are accepted on the same ``clk_cfg`` edge, the read returns
-the value from before the write. Reads of reserved bits return 0. A write to a
-read-only register or to a ``SNAPSHOT`` address returns OKAY and changes nothing.
+the value from before the write. Reads of reserved bits return 0. From release 1.4
+on, reserved bits must be written 0. Earlier releases ignore them, but a release can
+give a reserved bit a function, as release 1.4 does with bit 2 of ``IRQ_ENABLE`` (see
+Interrupt). A write to a read-only register or to a ``SNAPSHOT`` address returns OKAY
+and changes nothing.
 
 Register commands (``COMMAND``, ``COEF`` and ``CTLE_CTRL.peak`` writes) reach the
 core logic on the first ``clk_core`` edge after the accepting ``clk_cfg`` edge, and
@@ -367,12 +374,12 @@ Addresses are byte addresses of 32-bit registers.
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - [0] ``iteration_done``, [1] ``commit_done``
+     - [0] ``iteration_done``, [1] ``commit_done``, [2] ``clamp_hit`` (release 1.4 on)
    * - ``0x0014``
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [1:0] one enable for each ``IRQ_STATUS`` bit
+     - [2:0] one enable for each ``IRQ_STATUS`` bit ([2] from release 1.4)
    * - ``0x0018``
      - ``ITERATIONS``
      - RO
@@ -559,8 +566,52 @@ Interrupt
 ~~~~~~~~~
 
 ``cfg_irq`` is high when any ``IRQ_STATUS`` bit is set together with its
-``IRQ_ENABLE`` bit. It is registered on ``clk_cfg``. Writing 1 to an ``IRQ_STATUS`` bit clears it. When a bit is set and
-cleared on the same edge, it stays set.
+``IRQ_ENABLE`` bit. It is registered on ``clk_cfg`` from the values that both
+registers take on the same edge, so it changes on the edge that sets or clears a bit
+or writes an enable. Writing 1 to an ``IRQ_STATUS`` bit clears it. When a bit is set
+and cleared on the same edge, it stays set. A core reset clears both registers, and
+``rx_rst_n`` leaves them unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Source
+     - Set on the ``clk_cfg`` edge that takes
+     - Releases
+   * - 0
+     - ``iteration_done``
+     - the end of an iteration, after its own commit
+     - all
+   * - 1
+     - ``commit_done``
+     - the end of a commit started by ``COMMAND.commit``
+     - all
+   * - 2
+     - ``clamp_hit``
+     - the end of an iteration whose ``CLAMP_COUNT`` is not 0
+     - 1.4 on
+
+``clamp_hit`` tells firmware that the clamp limited taps, so that it need not read
+``CLAMP_COUNT`` after every iteration. It is set on the edge that sets
+``iteration_done``, also when ``iteration_done`` is still set from an earlier
+iteration, and it tests the count that the ending iteration wrote. It records an
+event rather than a level, so once cleared it stays clear until another iteration
+ends with a count other than 0, even while ``CLAMP_COUNT`` still holds the old count.
+A software commit, ``COEF`` writes and snapshot readback never set it. After an
+iteration that the clamp limited, ``IRQ_STATUS`` reads ``0x5`` if it read 0 before.
+
+In releases 1.0 to 1.3, bit 2 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and a
+write to it is ignored with an OKAY response, so ``cfg_irq`` has two sources. To tell
+release 1.4 from earlier ones, write ``IRQ_ENABLE`` with bit 2 set (byte 0 strobed)
+and read it back. Bit 2 reads 1 from release 1.4 on and 0 before. The
+``CLAMP_COUNT`` probe above tells release 1.0 from releases 1.1 to 1.3. On release
+1.4 the probe enables ``clamp_hit``, so write the enables that you want afterwards.
+
+Firmware written for earlier releases that sets reserved bits enables the new source
+without serving it. For example, firmware that writes ``IRQ_ENABLE`` as
+``0xFFFFFFFF`` and clears only bits 0 and 1 of ``IRQ_STATUS`` sees ``cfg_irq`` held
+high by ``clamp_hit`` after the first iteration that the clamp limited.
 
 Snapshot readback
 ~~~~~~~~~~~~~~~~~

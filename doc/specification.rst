@@ -755,3 +755,292 @@ at the DSP input port registers in ``shift`` (+3.9 ps at TT by the project's own
 in run 026, against +2.6 ps in the grade). ``scan_clk`` reaches the registers within
 338 ps at SS in run 026, 12 ps under its 350 ps limit, because the base keeps release 1.0's clock
 structure and its functional trees of about 245 ps.
+
+
+Metal-only fix on the production base
+-------------------------------------
+
+Release 1.4, ``coua_eqa_clamp_irq``, adds a third interrupt source to the production
+base in metal and via shapes alone. ``IRQ_STATUS[2]`` (``clamp_hit``) is set when an
+iteration ends with a ``CLAMP_COUNT`` other than 0, and ``IRQ_ENABLE[2]`` passes it to
+``cfg_irq``, as *Coua-EQA interface*, section Interrupt, specifies. The cells are
+release 1.3's in the same places, fill included, so only the metal and via masks
+change. The fix is signed off as a configuration of its own against the release's
+limits (``signoff/coua_eqa.limits.toml``), and releases 1.0 to 1.3 keep rebuilding
+from the same checkout.
+
+The RTL change lives in ``u_cfg_regs``, which ``iteration_event`` and ``clamp_count``
+already reach. It adds two registers, ``irq_status[2]`` and ``irq_enable[2]``, and
+small cones into them, into ``irq`` and into bit 2 of the AXI slave's read data
+register (``u_cfg_axi.cfg_rdata[2]``). The RTL, model and testbench changes are
+patches in ``eco/clamp_irq/``, which make applies after release 1.1's to a copy under
+``build/eco/clamp_irq/src``. The patched RTL is synthesized with the release's
+settings (``make eco-clamp-irq-synth``), and that netlist is the reference of every
+proof and of sign-off.
+
+What the fix may change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+You may change metal and via shapes only. You can connect a spare cell's pins to new
+or existing nets, cut a spare from its group's tie net and move a pin of a base cell
+to a new net. You may not add, remove, move or resize a cell, and the fill stays as it
+is. A used spare keeps its ``spare_<group>_<cell>`` name, because sign-off matches
+cells by name and counts a renamed cell as one removed and one added.
+
+Only the spares that the fix uses have dont_touch cleared and their ties cut. Every
+other spare stays tied, open and dont_touch. The base's flop queries leave out every
+``spare_*`` flop. In the fix they leave out only the spare flops whose clock pin is
+still on a tie net, so the two used flops are chained, simulated and checked like any
+other flop. Hold is repaired only with spares in reach or by wire.
+
+Sign-off's ``[frozen]`` table starts from release 1.3's final layout and keeps
+``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``.
+The only exception is the two spare flops that become ``clk_cfg`` sinks, each with its
+reason. The goals are no cell added, removed, resized or moved, and a
+``nets_rerouted`` count of at most the nets that the patch edits (tapped, tie, clock
+leaf, scan-enable, scan-input and new nets) plus an allowance for the router's
+neighbours, taken from release 1.1's measured ratio. Both figures are written down
+before the run.
+
+Finding the patch
+~~~~~~~~~~~~~~~~~
+
+The changed logic is found as for release 1.1 (see Releases and ECOs).
+``eco/cone_patch.py`` compares the base's synthesized netlist with the synthesized
+patched RTL on a miter, register input by register input, and names the added
+registers and the register inputs whose cones changed (``cones.rpt``). The expected
+result is the two new registers and the ``D`` inputs of ``u_cfg_regs.irq`` and
+``u_cfg_axi.cfg_rdata[2]``. Any other register is a finding that you must explain
+before you go on.
+
+The patch is a recipe, ``eco/clamp_irq/patch.txt``, written against the base's final
+netlist. It builds the changed cones from spare cell types alone and takes its inputs
+from existing base nets: the outputs of the ``iteration_event`` flop and of the six
+``clamp_count`` flops, write data bit 2 at the port and in its holding register, the
+write and read decode, and the reset. Each line describes one cell or one moved pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``flop NAME REGISTER GROUPS D= QN= CLK= SE= SI= budget=BASE_REGISTER``
+     - a spare ``SDFHx1`` that implements REGISTER of the patched netlist, timed
+       against the base's slack at BASE_REGISTER
+   * - ``gate NET CELL GROUPS PIN=NET ...``
+     - a spare gate whose output is NET
+   * - ``rewire CELL/PIN NET``
+     - a pin of a base cell moved to NET
+
+GROUPS lists the spare groups that a cell may take, and a net that no line drives is a
+base net, tapped where it is. The mapping step (``eco/spare_patch.py``) checks the
+recipe before it maps anything. Every cell must be a spare type, every input a patch
+net or a driven base net, and every patch net must drive a pin. The flops must
+implement exactly the registers that the miter adds, and the rewired ``D`` pins must
+be exactly the register inputs that it changes. The tapped nets are proved with the
+rest of the patch, when the base's netlist with the patch applied is proved equal to
+the synthesized patched RTL on the base's placement. A tap on a net of the wrong
+function fails that proof before any routing.
+
+Mapping onto spares
+~~~~~~~~~~~~~~~~~~~
+
+A patch may use these spare types: ``SDFHx1``, ``NAND2x1``, ``NOR2x1``, ``INVx1``,
+``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``XNOR2x1``, ``AND2x2``, ``OR2x2``, ``BUFx2``,
+``HB2xp67``, ``TIEHIx1`` and ``DLLx1``. The group's ``TIELOx1`` is not among them,
+because it ties the group's unused inputs. This fix uses 26 spares (two flops and 24
+gates) in four groups: ``g14`` for the clamp event, ``g27`` for the two flops and their
+cones, ``g23`` for ``cfg_irq`` and ``g29`` for read data bit 2.
+
+The mapping step assigns each cell to the free spare of its type, within its groups,
+that lies nearest in Manhattan distance to the base cells that drive its inputs, the
+base pins that it drives and the patch cells that it connects to. Two cells of one
+type can swap places from one round to the next, so the step repeats the assignment
+until a round returns to an earlier one, at most twelve times, and keeps the round
+with the shortest patch wire. It writes these files to ``build/eco/clamp_irq/map/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``spare_map``
+     - the used spares
+   * - ``edits.tcl``
+     - the edits of the layout session
+   * - ``edited_nets.txt``
+     - every net that the patch edits, with the reason
+   * - ``endpoints.txt``
+     - the changed endpoints and the base pin that gives each budget
+   * - ``scan_chains.txt``
+     - the chain list with the two used flops in place
+   * - ``spare_patch.rpt``
+     - the used spares with their wire length, the tapped nets and the rewired pins
+
+The edits clear dont_touch on each used spare, move each of its pins from the tie net
+to the patch's net, and move each rewired base pin. Where a tie net or a base net is
+dont_touch, the mark is lifted for that one connection and set again.
+
+Map of used spares
+~~~~~~~~~~~~~~~~~~
+
+``eco/clamp_irq/spare_map`` has one line for each used spare. It is kept beside the
+recipe, so that the pairing behind the proof is on record, and
+``make eco-clamp-irq-check-map`` fails when it differs from the map that the mapping
+step writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - 1
+     - used spare instance, for example ``spare_g27_sdfh_0``
+   * - 2
+     - group
+   * - 3
+     - master (``NAND2x1_ASAP7_75t_L``)
+   * - 4
+     - cell name in the recipe
+   * - 5
+     - ``register`` or ``gate``
+   * - 6
+     - the register of the patched netlist that a flop implements, or the output net
+       of a gate with the prefix ``eco_clamp_irq_``
+
+The map is read by the layout proof (``eco/prove_layout.py``), which pairs registers
+by name and so finds each used spare flop's register through it. The floorplan and
+scan check (``scripts/check_floorplan.py``) requires every used spare flop in a chain,
+and the spare report (``scripts/spare_report.py``) checks each used spare's group,
+master and wiring against it. The chain list that the mapping step writes already
+holds the two flops and no longer lists them as spares.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+Both new flops are ``clk_cfg`` sinks. In the base, ``irq_status[1:0]`` and
+``irq_enable[1:0]`` are clocked from the ungated ``clk_cfg`` net, and the enable
+registers load through a multiplexer in front of ``D`` rather than through a clock
+gate. The two spare flops therefore take an ungated ``clk_cfg`` leaf
+(``clknet_leaf_5__010430_``), and ``irq_enable[2]`` gets its own hold multiplexer from
+spares. It loads write data bit 2 when the ``IRQ_ENABLE`` write decode is high and
+keeps its value otherwise. A spare flop must never take a gated leaf whose enable is
+not its own load condition, because it would load only while that gate is open.
+
+The ``SE`` pins take the scan-enable net of their neighbours. The two flops are
+stitched into one chain between ``u_cfg_regs.irq_status[1]`` and
+``u_cfg_regs.update_deadzone[1]``, both rising-edge ``clk_cfg`` flops, so no lockup
+latch is needed. ``irq_status[1]`` drives the scan input of ``irq_status[2]``, which
+drives that of ``irq_enable[2]``, which in turn drives that of ``update_deadzone[1]``.
+The chain grows by two flops and the eight chains stay within 10%. Where ``shift`` hold
+at FF needs it, the group's ``HB2xp67`` goes on the scan input.
+
+Setup budget
+~~~~~~~~~~~~
+
+Paths from ``clk_core`` (``iteration_event``, ``clamp_count``) into the new flops have
+one core period less the ``clk_cfg`` uncertainty, 941.1 - 55 = 886.1 ps. The write and
+read cones start at AXI inputs that arrive 847 ps into the ``clk_cfg`` period, which
+leaves 1,882.3 - 847 - 55 = 980.3 ps, and the base's decode already takes most of it.
+A metal-only fix cannot resize a cell to win time back, so each changed endpoint has
+its own budget, and the mapped cones are timed before any routing.
+
+``make eco-clamp-irq-map`` runs ``eco/metal_map.tcl`` on the base's final database in
+seven sessions, with and without the edit list, and ``eco/budget_table.py`` compares
+them in ``budget.rpt``. The estimated sessions take parasitics from the base's
+placement, with M3 wire resistance and capacitance for signals and M5 for clocks, on
+the base's built clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Parasitics
+     - Patch
+     - Check
+   * - ``base_spef_func_ss_setup``
+     - base's SPEF
+     - no
+     - setup at SS in ``func``
+   * - ``base_est_func_ss_setup``, ``patch_est_func_ss_setup``
+     - estimated
+     - no, yes
+     - setup at SS in ``func``
+   * - ``base_est_func_ff_hold``, ``patch_est_func_ff_hold``
+     - estimated
+     - no, yes
+     - hold at FF in ``func``
+   * - ``base_est_shift_ff_hold``, ``patch_est_shift_ff_hold``
+     - estimated
+     - no, yes
+     - hold at FF in ``shift``
+
+The budget of an endpoint is the base's routed slack at its reference pin. A rewired
+pin is its own reference. For an added flop the reference is the ``D`` pin of the base
+register that the recipe names, the flop's sibling (``irq_status[1]`` or
+``irq_enable[1]``). The cone costs the base's estimated slack at the reference less the
+patched estimated slack at the endpoint, so the error of the estimate on the base part
+cancels. An endpoint passes when its budget less that cost is 0 or more, and estimated
+hold at FF in both modes must be 0 or more at every changed endpoint and scan input.
+The report also gives the worst setup slack through each tapped base net, routed,
+estimated and with the patch, because a tap loads paths of the base. A tapped net on a
+critical path is isolated behind a spare ``BUFx2`` rather than loaded. The patched
+session also writes the netlist and database on which the proof runs.
+
+Routing
+~~~~~~~
+
+The edits are applied in the router's edit session on the base's final database,
+which keeps its global-routing guides, and only the nets whose pins changed are
+routed. These are the nets in ``edited_nets.txt``: the tapped nets, the nets that lose
+a rewired pin, the tie nets of the used groups and the new nets. The whole database is
+not detail-routed again, because the router then redraws pin access on nets that no
+edit touched. The session fails when a cell was added, removed, moved, resized or
+turned, or when the router reports a violation. The splice of release 1.1
+(``eco/keep_wires.py``) then gives every other net its base wires back, except where
+the router had to move them, which the routing check decides.
+
+The routed fix is proved equal to the patched netlist, as release 1.1 was. The spare
+report runs on the final database (``make eco-clamp-irq-spare-report``). It requires
+each used spare wired as the map says, every input on a driven signal net and each used
+flop's clock pin on a clock leaf, and every other spare present, placed, powered, tied,
+open and dont_touch. ``make eco-clamp-irq-spare-report-faults`` plants a used spare
+still on its tie, an unused spare rewired and three faulty maps, and requires the
+report to fail on each.
+
+The new sinks load one ``clk_cfg`` leaf, so ``clk_cfg`` skew and insertion delay and
+``scan_clk`` insertion in ``shift`` are measured again, and the two flops must meet
+``shift`` hold at SS, TT and FF. Every other figure is compared path group by path
+group against the base's sign-off (run 027), and may move only by the load on tapped
+nets and the coupling to the new wires.
+
+Cell counts
+~~~~~~~~~~~
+
+No cell is added or removed, so the placed cell count with spares is the base's. Used
+spares are cells of the function, so the count without spares is the base's count
+without spares plus the used spares, and only the unused spares form the spare share.
+Cell area, utilization and power are given with the spares in, as for the base.
+
+Mask set
+~~~~~~~~
+
+``scripts/mask_report.py`` compares the fix's GDS with release 1.3's
+(``make eco-clamp-irq-mask-report``, with ``build/spare/final/coua_eqa.gds`` as
+reference). For each GDS layer and datatype it gives the shapes and labels in both
+files, the area and polygon count of their XOR and the label differences. It classes
+each layer from the PDK's KLayout layer map. M1 and above and V1 and above are metal
+and via layers. V0 is a base layer, because it joins M1 to LISD and LIG inside the
+standard cells, and so are the marker layers below M1. The report also compares the
+top cell's placements, where a moved instance shows as one removed and one added. A
+placement change is a base change unless the cell holds only metal and via layers
+(the router's via cells).
+
+The report fails on any change to a base layer or a placement, on a layer that the
+map does not name, and on a GDS that it cannot read. For the fix it also fails when no
+metal or via layer changed, because the GDS would then hold no fix. Otherwise it
+passes and lists the metal and via layers that changed, which are the fix's mask set
+(``mask_report.csv`` in the hand-off folder). ``make eco-clamp-irq-mask-report-fault``
+plants an LISD shape and a moved cell in copies of the fix's GDS and requires the
+report to fail on each, naming the change, and requires it to fail on release 1.3's
+GDS compared with itself.
