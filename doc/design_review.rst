@@ -65,7 +65,7 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - Leak toward zero by a fixed step dithered c = +1 to -1, and a 10-bit
        intermediate at c = -510, step 4 wrapped to +510.
      - medium
-     - 12-bit update, leak as sgn(c) max(|c| - leak, 0), clamp 0 to 511, then 10 bits.
+     - 12-bit update, leak as ``sgn(c) max(|c| - leak, 0)``, clamp 0 to 511, then 10 bits.
      - ``model/test_model.py``; bench run ``test=lms,ctle``
    * - R8
      - Five macros at a 35.6 um pitch need 176 um, more than a short 2:1 core offers.

@@ -53,6 +53,24 @@ coua_eqa_clamp_count,setup_slack_ns,0.061058
 coua_eqa_clamp_count,synth_cells,42545
 coua_eqa_clamp_count,timed_endpoints,41595
 coua_eqa_clamp_count,wire_length_um,378072
+coua_eqa_clamp_irq,bench_commit_edges_max,3
+coua_eqa_clamp_irq,bench_cycles,133
+coua_eqa_clamp_irq,bench_iterations,16
+coua_eqa_clamp_irq,bench_snapshot_cycles,133
+coua_eqa_clamp_irq,bench_trigger_to_row0_cycles,1
+coua_eqa_clamp_irq,cell_area_um2,7920.47
+coua_eqa_clamp_irq,core_area_um2,18374.4
+coua_eqa_clamp_irq,die_area_um2,18790.8
+coua_eqa_clamp_irq,excepted_endpoints,818
+coua_eqa_clamp_irq,exceptions,30
+coua_eqa_clamp_irq,hold_slack_ns,0.005111
+coua_eqa_clamp_irq,max_delays_ns,1.2411
+coua_eqa_clamp_irq,period_ns,0.9411
+coua_eqa_clamp_irq,power_mw,88.8888
+coua_eqa_clamp_irq,setup_slack_ns,0.046024
+coua_eqa_clamp_irq,synth_cells,42495
+coua_eqa_clamp_irq,timed_endpoints,41603
+coua_eqa_clamp_irq,wire_length_um,381684
 coua_eqa_spare,bench_commit_edges_max,3
 coua_eqa_spare,bench_cycles,133
 coua_eqa_spare,bench_iterations,16
