@@ -117,6 +117,68 @@ the workload at TT is 88.9 mW, of which 72.5 mW is the SRAMs' and 1.9 uW the spa
 leakage, and the static drop is 0.83% on VDD and 1.08% on VSS. Its timing models agree
 with flat timing within 0.86 ps.
 
+Release 1.4: the clamp interrupt
+--------------------------------
+
+Release 1.4, ``coua_eqa_clamp_irq``, is the production base with a third interrupt
+source, made in metal and via shapes alone. Its cells, their places, the fill, the
+pins, the outline and the clock trees are release 1.3's, so every floorplan, clock
+plan and power plan made for the base stands, and only the masks from M1 and V1 up
+change. ``make eco-clamp-irq-views`` builds its folder in
+``build/eco/clamp_irq/handoff`` with the base's files and these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/eco/clamp_irq/handoff``
+     - Contents
+   * - ``spare_cells.csv``
+     - every spare cell as in the base, with its use (``register``, ``gate`` or
+       ``unused``), the patch cell that it implements and its register or net
+   * - ``spare_map``
+     - the 26 used spares and what each implements
+   * - ``edited_nets.txt``
+     - the 55 nets that the fix edits, each with its reason
+   * - ``change_list.rpt``
+     - the changed register inputs, the spares used, the setup budget before routing,
+       the routing report and the rerouted nets
+   * - ``mask_report.csv``
+     - per GDS layer, the shapes that differ from release 1.3's GDS
+
+Firmware sees one change. ``IRQ_STATUS[2]`` is ``clamp_hit`` and ``IRQ_ENABLE[2]`` its
+enable, both reset to 0, so ``cfg_irq`` has three sources (*Coua-EQA interface*,
+section Interrupt). Firmware that writes 1 to reserved bits of ``IRQ_ENABLE``, for
+example ``0xFFFFFFFF``, and clears only bits 0 and 1 of ``IRQ_STATUS`` finds
+``cfg_irq`` held high after the first iteration that the clamp limited, so from this
+release reserved bits must be written 0. Write ``IRQ_ENABLE[2]`` and read it back to
+tell release 1.4 from earlier releases.
+
+Sign-off of the fix (run 030) gives the base's worst slacks within 0.2 ps, apart
+from hold in ``shift`` at TT (+6.7 ps against the base's +5.2 ps, on a path that the
+fix does not touch):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - ``func``
+     - +46.0 / +201.0 / +225.1 ps
+     - +19.9 / +12.6 / +6.6 ps
+   * - ``shift``
+     - +802.4 / +833.2 / +846.2 ps
+     - +7.8 / +6.7 / +5.1 ps
+
+The two new flops are ``clk_cfg`` sinks on one leaf beside ``u_cfg_regs``, and the
+clock figures, hold buffers, power (88.9 mW) and static drop (0.83% on VDD, 1.08% on
+VSS) are the base's (run 029, ``scripts/clock_report.tcl``). The ``clk_cfg`` register
+group's worst setup path is now ``cfg_awaddr[5]`` to ``u_cfg_regs.irq`` at +157.8 ps at
+SS, against +172.4 ps for the base's worst ``clk_cfg`` path. Its timing models agree with
+flat timing within 0.86 ps. The scan chains are 1,222 to 1,225 flops long, chain 7
+holding the two new flops, so a test program for the base must take the fix's chain
+list (``build/eco/clamp_irq/final/scan_chains.txt``).
+
 Hand-off views
 --------------
 

@@ -15,31 +15,28 @@ The left picture (`make final`, `flow/layout_picture.tcl`) shows the macros, the
 placed cells and the power straps of run 012; the right one (`flow/routed_picture.tcl`)
 adds the signal wiring.
 
-**Status: release 1.3, the production base with spare cells, passes sign-off and
-every own check.** Release 1.3 is `coua_eqa_spare`: release 1.1's RTL at 1.0625 GHz,
-laid out again at release 1.0's outline, pins, pin order, macro slots, grid and clock
-structure, with 79 groups of tied-off spare cells (1,840 cells, 2.8% of the cell area)
-fixed over every standard-cell region, so that a later fix can be made in metal alone.
-Every standard cell lies within 11.85 um of a spare group (the limit is 15 um). Run 027
-gave `SIGNOFF PASS coua_eqa_spare: 31 passed; not applicable: antenna, levels, record`
-with the record written, and every own check passed on its layout, the spare report
-on all eight stages among them. Release 1.3 is commit `81b6eed`. Run 028 cloned it
-afresh and ran `make signoff` with the release bars: `SIGNOFF PASS` for `coua_eqa`,
-`coua_eqa_clamp_count`, `coua_eqa_1g25` and `coua_eqa_spare` (32 passed each; not
-applicable: antenna, levels), every record judged, every planted fault caught, and
-every own check passing on all four layouts, so `tb/pending` is empty.
-The grade's model miss of release 1.2 was the check's own: it timed the outputs with
-reconvergence credit, which a model does not carry. The check is corrected, the grade
-now passes it at 0.84 ps, and its row in `tb/pending` is gone
-([runs/011_production_base.rst](runs/011_production_base.rst)).
-Releases 1.0 (commit `a0fae5b`), 1.1 (commit `e7b3717`) and 1.2 (commit `0027066`) are
-unchanged: their RTL, constraints, settings and flow still rebuild the same databases
-(release 1.0's final DEF keeps run 013's checksum and the grade's keeps run 023's), and
-`make signoff` signs off all four designs. Known weaknesses are listed at the end.
+**Status: release 1.4, the clamp interrupt made in metal on the production base,
+passes sign-off with the record and every own check.** Release 1.4 is
+`coua_eqa_clamp_irq`: release 1.3's cells in release 1.3's places, fill included, with
+26 of its spare cells rewired in metal and via shapes alone to add `IRQ_STATUS[2]`
+(`clamp_hit`) and its enable `IRQ_ENABLE[2]`. No cell was added, removed, resized or
+moved, sign-off counted 55 rerouted nets against a goal of at most 70, and the mask
+report shows M1 to M7 and V1 to V6 changed and every base layer the same. Run 030 gave
+`SIGNOFF PASS coua_eqa_clamp_irq: 31 passed; not applicable: antenna, levels, record`
+with the record written ([runs/012_clamp_interrupt.rst](runs/012_clamp_interrupt.rst)).
+Release 1.4 is commit `b66cf47`; its sign-off with the release bars from a fresh
+clone, together with the four earlier designs, is run 031, whose outcome is given
+below once it has been recorded.
+Release 1.3 (commit `81b6eed`), the production base, passed `make signoff` with the
+release bars from a fresh clone in run 028, together with releases 1.0 (commit
+`a0fae5b`), 1.1 (commit `e7b3717`) and 1.2 (commit `0027066`). Their RTL, constraints,
+settings and flow still rebuild the same databases: on a new machine the base's final
+DEF kept run 026's checksum and release 1.0's run 013's. `make signoff` signs off all
+five designs, and `tb/pending` is empty. Known weaknesses are listed at the end.
 
 ## Targets and results
 
-Figures of the production base come from run 027 (sign-off with the record written) and
+Figures of release 1.4 come from run 030 (sign-off with the record written) and the project's own checks on its layout (run 029); those of the production base from run 027 (sign-off with the record written) and
 the project's own checks and spare report on its layout (run 026); those of the 1.25 GHz
 grade from run 024 (sign-off with the record written) and the project's own checks on
 its layout (run 023); those of release 1.1 from run 016
@@ -47,38 +44,73 @@ its layout (run 023); those of release 1.1 from run 016
 and the own checks on the ECO layout; those of release 1.0 from run 012, which run 013
 reproduced. [runs/](runs/) has the records.
 
-| Target | Limit | Production base, runs 026 and 027 | Grade 1.25 GHz, runs 023 and 024 | Release 1.1, run 016 | Release 1.0, run 012 | By |
-|---|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, `func` | slack >= 0 | +45.9 ps (`clk_core`) | +61.7 ps (`clk_core`, 800 ps) | +61.1 ps (`clk_core`) | +63.2 ps | sign-off |
-| Hold at SS / FF, `func` and `shift` | slack >= 0 | +7.7 / +5.3 ps | +9.4 / +5.9 ps | +20.7 / +5.9 ps | +20.7 / +5.8 ps | sign-off |
-| Hold at TT, `func` and `shift` | slack >= 0 | +3.9 ps (`shift`), +11.0 ps (`func`) | +2.6 ps (`shift`), +6.2 ps (`func`) | +11.9 ps | +12.0 ps | `scripts/hold_tt.tcl` |
-| Skew, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 80 ps | 49.6 / 24.6 / 6.6 ps | 41.6 / 17.4 / 4.9 ps | 36.7 / 26.3 / 9.5 ps | 36.7 / 26.1 / 9.5 ps | `scripts/clock_report.tcl` |
-| Skew over all flops in `shift` (SS) | 80 ps | 51.6 ps | 43.6 ps | 40.8 ps | 40.9 ps | `scripts/clock_report.tcl` |
-| Insertion, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 350 / 350 / 420 ps | 281 / 260 / 245 ps | 288 / 275 / 266 ps | 272 / 260 / 245 ps | 272 / 259 / 244 ps | `scripts/clock_report.tcl` |
-| Insertion of `scan_clk` in `shift` (SS) | 350 ps | 338 ps | 345 ps | 328 ps | 328 ps | `scripts/clock_report.tcl` |
-| Hold buffers, routed database | 8% of cell area | 1.81% (2,145 cells, 143.1 um2) | 1.83% (2,118 cells, 140.3 um2) | 2.56% (2,823 cells, 197.9 um2) | 2.57% (2,830 cells, 198.3 um2) | `scripts/hold_buffers.tcl` |
-| Hold-buffer area at the DSP input port registers | half of release 1.0's 102.6 um2 (grade and base) | 46.99 um2, one cell each, 35.1 ps delivered at SS against at most 25.8 ps needed | 47.56 um2, one cell each, 36.0 ps delivered at SS against at most 25.0 ps needed | 102.63 um2 (1,305 cells) | 102.63 um2 | `scripts/hold_buffer_groups.py` |
-| SLVT cells | 25% | 0.21% | 4.21% | 0.11% | 0.11% | `scripts/vt_share.py` |
-| Starting utilization | 54% | 53.95% (59.2% placed with spares, 57.9% without) | 54.00% (56.2% placed) | 53.95% (58.2% placed) | 53.9% (58.1% placed) | `scripts/check_floorplan.py` |
-| Outline, die area | 2:1, 18,790 to 18,791 um2 | the same | the same | 96.93 x 193.86 um, 18,790.8 um2 | the same | sign-off goal, `scripts/check_floorplan.py` |
-| Routing layers | M1 to M7 | the same | the same | M1 to M7, 0 router violations, 0 DRC | the same | sign-off |
-| Static IR drop per rail, 2.0 mW per macro | 3% | 0.83% VDD, 1.08% VSS | 0.98% VDD, 1.15% VSS | 0.94% VDD, 1.06% VSS | the same | sign-off |
-| Scan chains, lengths within 10% | 8 | 8 of 1,222 to 1,223 flops, 158 spare flops left out | 8 of 1,222 to 1,223 flops | 8 of 1,221 to 1,228 flops | 8 of 1,221 to 1,222 | `scripts/check_floorplan.py`, `make scan-shift` |
-| Port to SRAM write | 3 `clk_rx` cycles | the same | the same | 2 edges (by structure, asserted in RTL) | the same | `rtl/capture.sv` assertion |
-| Commit to FFE port | 5 `clk_rx` cycles | the same | 3 edges in simulation at 0.8 ns | 3 edges in simulation, 4 at most with metastability | the same | bench `test=latency` |
-| Snapshot correlation | 144 core cycles | 133 cycles | 133 cycles | 133 cycles | 133 cycles | sign-off goal, bench `test=workload` |
-| Size | about 50,000 instances | 50,713 placed cells with spares, 48,873 without, 42,545 synthesized | 48,739 placed cells, 42,350 synthesized | 49,565 placed cells, 42,545 synthesized | 49,481, 42,481 | sign-off |
-| Coverage, lines / branches | 90% | 98.8% / 97.7% | 98.8% / 97.7% | 98.8% / 97.7% | 98.5% / 97.3% | sign-off |
-| Mutants caught, all / control | 85% / 70% | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% | sign-off |
-| ECO: cells added / removed / moved | 287 / 174 / 0 (goals set from the cones) | |  | 258 / 174 / 0 | | sign-off goals |
-| ECO: nets rerouted | 1,357 (goal set from the cones) | |  | 1,163 | | sign-off goal |
-| Timing models against flat timing | 1 ps or 1% | 0.86 ps | 0.84 ps (after the check's correction in run 026) | 0.90 ps | 0.91 ps | `make check-models` |
+| Target | Limit | Release 1.4, runs 029 and 030 | Production base, runs 026 and 027 | Grade 1.25 GHz, runs 023 and 024 | Release 1.1, run 016 | Release 1.0, run 012 | By |
+|---|---|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, `func` | slack >= 0 | +46.0 ps (`clk_core`) | +45.9 ps (`clk_core`) | +61.7 ps (`clk_core`, 800 ps) | +61.1 ps (`clk_core`) | +63.2 ps | sign-off |
+| Hold at SS / FF, `func` and `shift` | slack >= 0 | +7.8 / +5.1 ps | +7.7 / +5.3 ps | +9.4 / +5.9 ps | +20.7 / +5.9 ps | +20.7 / +5.8 ps | sign-off |
+| Hold at TT, `func` and `shift` | slack >= 0 | +3.9 ps (`shift`), +11.0 ps (`func`) | +3.9 ps (`shift`), +11.0 ps (`func`) | +2.6 ps (`shift`), +6.2 ps (`func`) | +11.9 ps | +12.0 ps | `scripts/hold_tt.tcl` |
+| Skew, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 80 ps | 49.6 / 24.6 / 6.6 ps | 49.6 / 24.6 / 6.6 ps | 41.6 / 17.4 / 4.9 ps | 36.7 / 26.3 / 9.5 ps | 36.7 / 26.1 / 9.5 ps | `scripts/clock_report.tcl` |
+| Skew over all flops in `shift` (SS) | 80 ps | 51.6 ps | 51.6 ps | 43.6 ps | 40.8 ps | 40.9 ps | `scripts/clock_report.tcl` |
+| Insertion, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 350 / 350 / 420 ps | 281 / 260 / 245 ps | 281 / 260 / 245 ps | 288 / 275 / 266 ps | 272 / 260 / 245 ps | 272 / 259 / 244 ps | `scripts/clock_report.tcl` |
+| Insertion of `scan_clk` in `shift` (SS) | 350 ps | 338 ps | 338 ps | 345 ps | 328 ps | 328 ps | `scripts/clock_report.tcl` |
+| Hold buffers, routed database | 8% of cell area | 1.81% (2,145 cells, 143.1 um2) | 1.81% (2,145 cells, 143.1 um2) | 1.83% (2,118 cells, 140.3 um2) | 2.56% (2,823 cells, 197.9 um2) | 2.57% (2,830 cells, 198.3 um2) | `scripts/hold_buffers.tcl` |
+| Hold-buffer area at the DSP input port registers | half of release 1.0's 102.6 um2 (grade and base) | the base's | 46.99 um2, one cell each, 35.1 ps delivered at SS against at most 25.8 ps needed | 47.56 um2, one cell each, 36.0 ps delivered at SS against at most 25.0 ps needed | 102.63 um2 (1,305 cells) | 102.63 um2 | `scripts/hold_buffer_groups.py` |
+| SLVT cells | 25% | 0.21% | 0.21% | 4.21% | 0.11% | 0.11% | `scripts/vt_share.py` |
+| Starting utilization | 54% | the base's (59.15% placed with spares) | 53.95% (59.2% placed with spares, 57.9% without) | 54.00% (56.2% placed) | 53.95% (58.2% placed) | 53.9% (58.1% placed) | `scripts/check_floorplan.py` |
+| Outline, die area | 2:1, 18,790 to 18,791 um2 | the same | the same | the same | 96.93 x 193.86 um, 18,790.8 um2 | the same | sign-off goal, `scripts/check_floorplan.py` |
+| Routing layers | M1 to M7 | the same, 0 router violations | the same | the same | M1 to M7, 0 router violations, 0 DRC | the same | sign-off |
+| Static IR drop per rail, 2.0 mW per macro | 3% | 0.83% VDD, 1.08% VSS | 0.83% VDD, 1.08% VSS | 0.98% VDD, 1.15% VSS | 0.94% VDD, 1.06% VSS | the same | sign-off |
+| Scan chains, lengths within 10% | 8 | 8 of 1,222 to 1,225 flops, the 2 used spare flops chained, 156 spare flops left out | 8 of 1,222 to 1,223 flops, 158 spare flops left out | 8 of 1,222 to 1,223 flops | 8 of 1,221 to 1,228 flops | 8 of 1,221 to 1,222 | `scripts/check_floorplan.py`, `make scan-shift` |
+| Port to SRAM write | 3 `clk_rx` cycles | the same | the same | the same | 2 edges (by structure, asserted in RTL) | the same | `rtl/capture.sv` assertion |
+| Commit to FFE port | 5 `clk_rx` cycles | the same | the same | 3 edges in simulation at 0.8 ns | 3 edges in simulation, 4 at most with metastability | the same | bench `test=latency` |
+| Snapshot correlation | 144 core cycles | 133 cycles | 133 cycles | 133 cycles | 133 cycles | 133 cycles | sign-off goal, bench `test=workload` |
+| Size | about 50,000 instances | 50,713 placed cells, 26 of them used spares; 42,495 synthesized | 50,713 placed cells with spares, 48,873 without, 42,545 synthesized | 48,739 placed cells, 42,350 synthesized | 49,565 placed cells, 42,545 synthesized | 49,481, 42,481 | sign-off |
+| Coverage, lines / branches | 90% | 98.8% / 98.0% | 98.8% / 97.7% | 98.8% / 97.7% | 98.8% / 97.7% | 98.5% / 97.3% | sign-off |
+| Mutants caught, all / control | 85% / 70% | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% | sign-off |
+| ECO: cells added / removed / moved | 287 / 174 / 0 (goals set from the cones) | 0 / 0 / 0, and 0 resized (goals 0) |  |  | 258 / 174 / 0 |  | sign-off goals |
+| ECO: nets rerouted | 1,357 (goal set from the cones) | 55 (goal at most 70) |  |  | 1,163 |  | sign-off goal |
+| Timing models against flat timing | 1 ps or 1% | 0.86 ps | 0.86 ps | 0.84 ps (after the check's correction in run 026) | 0.90 ps | 0.91 ps | `make check-models` |
 
 Power on the workload at TT is 88.9 mW in the production base with its spares (which
 leak 1.9 uW), 95.3 mW in the grade at 1.25 GHz, of which 77.6 mW is the SRAMs', and
 88.9 mW in release 1.1 and 88.8 mW in 1.0 (72.5 mW of SRAM). The
 SRAM view is the kit's typical-only abstract, so SRAM timing, power and the IR drop
 are estimates.
+
+## Release 1.4: the clamp interrupt in metal
+
+Release 1.4 is the configuration `coua_eqa_clamp_irq`: the production base with a
+third interrupt source, `IRQ_STATUS[2]` (`clamp_hit`, set when an iteration ends with a
+`CLAMP_COUNT` other than 0) and its enable `IRQ_ENABLE[2]`
+([doc/interface.rst](doc/interface.rst), section Interrupt). From this release
+reserved register bits must be written 0, and firmware can write `IRQ_ENABLE[2]` and
+read it back to tell 1.4 from earlier releases. The change is made in metal alone on
+release 1.3's final database ([doc/specification.rst](doc/specification.rst), section
+on the metal-only fix):
+
+- `make eco-clamp-irq-map` applies release 1.1's patches and the fix's
+  (`eco/clamp_irq/`) to a copy of the sources, synthesizes it, names the changed
+  register inputs on a miter against the base, maps the recipe
+  `eco/clamp_irq/patch.txt` onto 26 spares of four groups by distance, writes the spare
+  map (committed as `eco/clamp_irq/spare_map` and compared), times the patch on the
+  base's placement before routing against each endpoint's budget from the base's SS
+  slack, and proves the patched netlist equal to the RTL.
+- `make eco-clamp-irq` routes only the 55 edited nets in the router's edit session,
+  gives every other net its base wires, writes the final database with the base's
+  routing guides, the GDS, and proves the layout equal to the patched netlist.
+- `make eco-clamp-irq-views` builds the hand-off folder `build/eco/clamp_irq/handoff`,
+  which adds the spare list with used and unused spares, the spare map, the edited
+  nets, the change list and the mask list to the base's views.
+- `make eco-clamp-irq-checks` runs every own check of the base on the fix, with the two
+  used spare flops counted in chain 7, the spare report against the map with its
+  planted faults, and the mask report against the base's GDS with its planted faults.
+
+[runs/012_clamp_interrupt.rst](runs/012_clamp_interrupt.rst) has the budget table,
+the runs, a before-and-after table against the base, the mask list and the trace of
+the base's CTLE level-sum path, which is 15 ps slower than release 1.1's mainly
+through a launch register that placement left unbuffered (13.3 ps) and the synthesis
+of the carry tail (6.7 ps). Known weaknesses of release 1.4 are listed with the others
+at the end.
 
 ## Release 1.3: the production base
 
@@ -218,7 +250,12 @@ to a scratch folder if you want the products outside the checkout.
 | `make spare-<target>` | any target above on the base, for example `spare-place` or `spare-views` |
 | `make spare-report` | the spare report on every stage and the final DEF, and the picture of the spare groups |
 | `make spare-signoff` | the base's sign-off and the project's own checks on its layout |
-| `make signoff` | the whole flow from a clean build: release 1.0, release 1.1, the grade and the base, each signed off and checked (`SIGNOFF_DESIGNS` names fewer: `1.0 1.1 1g25 spare`) |
+| `make eco-clamp-irq-map` | release 1.4: the spare map and the setup budget before routing (`build/eco/clamp_irq/map/`) |
+| `make eco-clamp-irq` | release 1.4: routing in metal, final database, GDS and proof |
+| `make eco-clamp-irq-views` | release 1.4's hand-off folder `build/eco/clamp_irq/handoff` |
+| `make irq-<target>` | any target above on release 1.4's layout, for example `irq-check-layout` |
+| `make eco-clamp-irq-signoff` | release 1.4's sign-off and the project's own checks on its layout |
+| `make signoff` | the whole flow from a clean build: release 1.0, release 1.1, the grade, the base and release 1.4, each signed off and checked (`SIGNOFF_DESIGNS` names fewer: `1.0 1.1 1g25 spare irq`) |
 
 `make ci` is the test command, and `.ci/run` runs it from a fresh clone with an empty
 `HOME`. What it runs of each design:
@@ -229,15 +266,17 @@ to a scratch folder if you want the products outside the checkout.
 | Release 1.1 | the ECO's patches applied, the patched model's tests, `signoff --only lock,design,bench` |
 | Grade 1.25 GHz | `signoff --only lock,design,bench` at 0.8 ns; synthesis and placement with the floorplan and scan check |
 | Production base | synthesis, spare insertion and placement with the supply gate, the floorplan and scan check (8 chains, spare flops left out) and the spare report through placement |
+| Release 1.4 | the fix's patches applied on release 1.1's, the patched model's tests, `signoff --only lock,design,bench`; the mapping step is left out, because its recipe taps nets of the base's final layout, which CI does not build |
 
 CI ends with a count of passed and failed checks. From a fresh clone with an empty
 `HOME`, `.ci/run` took 619 s (8 passed, 0 failed) on commit `1b06cf2` with nothing else
-running, and 992 s (12 passed, 0 failed) on commit `81b6eed` beside the builds of a
-release run. A whole
-`make signoff` builds release 1.0, the grade and the base two at a time, then signs off
-the four designs one at a time, with release 1.1's ECO built during release 1.0's
-sign-off and each design's own checks during the next sign-off; each sign-off takes
-30 to 40 minutes.
+running, 992 s (12 passed, 0 failed) on commit `81b6eed` beside the builds of a
+release run, and 754 s (13 passed, 0 failed) on the commit that added release 1.4's
+check, in a copy of the checkout beside other builds. A whole `make signoff` builds
+release 1.0, the grade and the base two at a time, then signs off the five designs one
+at a time, with the ECOs of releases 1.1 and 1.4 built during release 1.0's sign-off
+and each design's own checks during the next sign-off; each sign-off takes 25 to 40
+minutes.
 
 ## Contents
 
@@ -253,7 +292,7 @@ sign-off and each design's own checks during the next sign-off; each sign-off ta
 | `grade/` | the 1.25 GHz grade: make include, settings and design file |
 | `spare/` | the production base: make include, settings and design file |
 | `flow/` | layout stages, closure ECO and views, and their settings |
-| `eco/` | the functional ECO stage, and each ECO's patches, design file and make include |
+| `eco/` | the functional ECO stage, the metal-only fix's mapping, timing and final stages, and each ECO's patches, design file and make include |
 | `scripts/` | the project's own checks and analyses |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -336,6 +375,24 @@ sign-off and each design's own checks during the next sign-off; each sign-off ta
   3.4 ps on the AXI read-address setup arcs, and leave out the clock-to-output derate
   and shift mode (see `doc/integration.rst`).
 - `scan_in` starts on `clk_core` in `func` only to give its crossing bound an arrival.
+
+- Release 1.4's recipe (`eco/clamp_irq/patch.txt`) is written by hand against the
+  base's final netlist, with the groups of each cell chosen by hand near the cone's
+  inputs and loads; the mapping step checks it against the miter and assigns spares by
+  distance only within those groups, and the tapped nets' function is proven by the
+  proof of the patched netlist before routing, not by the miter itself.
+- Release 1.4's setup budget before routing rests on parasitics estimated on the
+  base's placement; the routed slacks at the four changed endpoints came within 4 ps of
+  it. The budget table reads only the first changed pin of each register.
+- In release 1.4's sign-off, hold in `shift` at TT reads +6.7 ps against the base's
+  +5.2 ps on a path whose cells and wires the fix does not touch, while the project's
+  own TT check reads +3.9 ps on both; the cause was not traced.
+- Release 1.4's final database is read back from the spliced DEF, with the edit
+  session's routing guides and dont_touch marks set again from lists, and extracted
+  as the flow's last stage does; a later fix on it starts from that database.
+- Sign-off's mutation check draws no mutant in release 1.4's new lines, so the bench's
+  hold on them rests on the bench cases written for them and the planted fault
+  `clamp_irq_zero_count`.
 
 The design was built and signed off with the tools listed in
 [tools/README.rst](tools/README.rst).
