@@ -325,3 +325,14 @@ eco-clamp-irq-spare-report-final:
 
 eco-clamp-irq-mask-report-only:
 	$(IRQ_MASK_MAKE) mask-report
+
+# picture of the used spares and the edited nets, committed as doc/coua_eqa_clamp_irq.png
+.PHONY: eco-clamp-irq-picture
+$(IRQ_FINAL_DIR)/$(DESIGN_TOP)_clamp_irq.png: $(call content,eco/metal_picture.tcl flow/settings/finish.tcl \
+		$(IRQ_FINAL_DIR)/$(DESIGN_TOP).def $(IRQ_MAP_DIR)/edited_nets.txt $(IRQ_MAP))
+	PLATFORM_DIR=$(ASAP7_DIR) PICTURE_DEF=$(IRQ_FINAL_DIR)/$(DESIGN_TOP).def PICTURE_NETS=$(IRQ_MAP_DIR)/edited_nets.txt \
+		PICTURE_MAP=$(IRQ_MAP) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) eco/metal_picture.tcl \
+		> $(IRQ_FINAL_DIR)/logs/picture.log 2>&1 || { tail -n 5 $(IRQ_FINAL_DIR)/logs/picture.log; exit 1; }
+	@grep '^picture: ' $(IRQ_FINAL_DIR)/logs/picture.log
+
+eco-clamp-irq-picture: $(IRQ_FINAL_DIR)/$(DESIGN_TOP)_clamp_irq.png

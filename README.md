@@ -105,6 +105,13 @@ on the metal-only fix):
   used spare flops counted in chain 7, the spare report against the map with its
   planted faults, and the mask report against the base's GDS with its planted faults.
 
+<img src="doc/coua_eqa_clamp_irq.png" alt="Release 1.4, run 029: the SRAM columns, the 26 used spare cells, the base cells on the 55 edited nets and those nets' wires, every other cell and wire left out" height="400">
+
+The picture (`make eco-clamp-irq-picture`, `eco/metal_picture.tcl`, copied to
+`doc/coua_eqa_clamp_irq.png`) keeps the used spares, the cells on the edited nets and
+the whole wiring of those nets, among them the `clk_cfg` leaf and the scan-enable net
+that the two new flops join.
+
 [runs/012_clamp_interrupt.rst](runs/012_clamp_interrupt.rst) has the budget table,
 the runs, a before-and-after table against the base, the mask list and the trace of
 the base's CTLE level-sum path, which is 15 ps slower than release 1.1's mainly
