@@ -40,6 +40,7 @@ include spare/spare.mk
 include scripts/spare.mk
 include scripts/mask.mk
 include eco/clamp_irq/irq.mk
+include eco/clamp_irq/mutants.mk
 endif
 
 .PHONY: synth equiv clean
