@@ -124,6 +124,28 @@ The equivalence and RTL checks paired the spare flops with their registers witho
 setting. The bench caught the planted fault that sets ``clamp_hit`` on every
 iteration (in ``clamp_irq_probe``, ``clamp_irq_sources`` and ``clamp_irq_firmware_1_3``).
 
+Mutants on the new lines
+------------------------
+
+Sign-off's mutation check drew its 30 and 20 faults elsewhere in the RTL, so the new
+lines got a check of their own after the release commit (``make
+eco-clamp-irq-mutants``, commit ``12b63a0``, on release 1.4's RTL and bench). It made 43
+single faults on the lines that ``eco/clamp_irq/rtl.patch`` adds and on the ``irq`` and
+``irq_status`` registers that load from them, and ran the seven interrupt and clamp runs
+of the bench on each, six side by side, in 64 s:
+
+.. code-block:: text
+
+   control: passed, 10 s
+   patch_mutants: PASS, 41 of 43 caught, 2 equivalent
+
+The two equivalent faults invert or remove the reset of ``irq``. ``cfg_irq`` is ``irq``
+gated by ``output_enable``, which the same reset clears, and ``irq`` is loaded from the
+reset ``irq_status`` and ``irq_enable`` on the edge that sets ``output_enable``, so no
+port can show them (``tb/mutants_clamp_irq.rst``). ``make eco-clamp-irq-mutants-fault``
+showed the check failing on an unmutated copy and on a caught fault run against a bench
+with its checks emptied.
+
 Before and after
 ----------------
 

@@ -66,7 +66,7 @@ reproduced. [runs/](runs/) has the records.
 | Snapshot correlation | 144 core cycles | 133 cycles | 133 cycles | 133 cycles | 133 cycles | 133 cycles | sign-off goal, bench `test=workload` |
 | Size | about 50,000 instances | 50,713 placed cells, 26 of them used spares; 42,495 synthesized | 50,713 placed cells with spares, 48,873 without, 42,545 synthesized | 48,739 placed cells, 42,350 synthesized | 49,565 placed cells, 42,545 synthesized | 49,481, 42,481 | sign-off |
 | Coverage, lines / branches | 90% | 98.8% / 98.0% | 98.8% / 97.7% | 98.8% / 97.7% | 98.8% / 97.7% | 98.5% / 97.3% | sign-off |
-| Mutants caught, all / control | 85% / 70% | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% | sign-off |
+| Mutants caught, all / control | 85% / 70% | 100% / 85%, and 41 of 43 on the new lines (2 equivalent) | 100% / 85% | 100% / 85% | 100% / 85% | 100% / 85% | sign-off |
 | ECO: cells added / removed / moved | 287 / 174 / 0 (goals set from the cones) | 0 / 0 / 0, and 0 resized (goals 0) |  |  | 258 / 174 / 0 |  | sign-off goals |
 | ECO: nets rerouted | 1,357 (goal set from the cones) | 55 (goal at most 70) |  |  | 1,163 |  | sign-off goal |
 | Timing models against flat timing | 1 ps or 1% | 0.86 ps | 0.86 ps | 0.84 ps (after the check's correction in run 026) | 0.90 ps | 0.91 ps | `make check-models` |
@@ -397,9 +397,11 @@ minutes.
 - Release 1.4's final database is read back from the spliced DEF, with the edit
   session's routing guides and dont_touch marks set again from lists, and extracted
   as the flow's last stage does; a later fix on it starts from that database.
-- Sign-off's mutation check draws no mutant in release 1.4's new lines, so the bench's
-  hold on them rests on the bench cases written for them and the planted fault
-  `clamp_irq_zero_count`.
+- Sign-off's mutation check draws no mutant in release 1.4's new lines. Their own
+  mutation check (`make eco-clamp-irq-mutants`, `tb/mutants_clamp_irq.rst`) catches 41
+  of 43 faults there; the two on the reset of `irq` cannot reach `cfg_irq`. It is not
+  part of `make signoff` or of release 1.4's sign-off run, and was added after the
+  release commit, on the same RTL and bench.
 
 The design was built and signed off with the tools listed in
 [tools/README.rst](tools/README.rst).
