@@ -60,9 +60,45 @@ Endpoint (budget from)                   Budget      Cone, est.   Left, est.  Ro
 ``u_cfg_axi.cfg_rdata[2]``               +275.2 ps   38.3 ps      +236.9 ps   +233.0 ps
 =======================================  ==========  ===========  ==========  ==============
 
-The taps load base paths. The largest estimated change was through ``_013028_``, the
-hold select of ``IRQ_ENABLE``, whose worst path went from +301.3 to +184.2 ps; routed,
-``irq_enable[1]`` moved from +289.7 to +266.6 ps. Estimated hold at FF was +17.6 ps or
+The taps load base paths. The table gives, for each tapped net, the pins that the
+patch adds and the worst setup slack through the net at SS (ps), routed on the base
+and estimated on its placement without and with the patch. The clock leaf and the
+scan-enable net carry no ``func`` setup path. The largest change was through
+``_013028_``, the hold select of ``IRQ_ENABLE``, from +301.3 to +184.2 ps estimated;
+routed, ``irq_enable[1]`` moved from +289.7 to +266.6 ps, and no tapped net came near
+a critical path.
+
+==========================  ==========  ===========  =========  ==========  ======
+Tapped net                  Pins added  Base routed  Base est.  Patch est.  Change
+==========================  ==========  ===========  =========  ==========  ======
+``_000152_``                1           +411.2       +435.9     +422.3      -13.6
+``_000153_``                1           +391.4       +410.6     +394.7      -15.9
+``_000154_``                1           +457.6       +473.0     +422.6      -50.4
+``_000155_``                1           +444.7       +466.6     +448.6      -18.0
+``_000156_``                1           +466.0       +474.7     +462.4      -12.3
+``_000157_``                1           +471.8       +487.0     +472.9      -14.1
+``_000177_``                1           +1380.2      +1395.2    +1406.5     +11.3
+``_009669_``                2           +545.7       +548.1     +499.5      -48.6
+``_011434_``                1           +1535.1      +1543.8    +1482.1     -61.7
+``_011498_``                1           +246.8       +267.7     +248.3      -19.4
+``_011559_``                1           +274.8       +275.8     +275.1      -0.7
+``_011641_``                1           +273.0       +265.6     +252.9      -12.7
+``_011741_``                1           +298.3       +304.5     +294.9      -9.6
+``_011866_``                1           +275.2       +289.6     +251.3      -38.3
+``_012501_``                2           +291.6       +325.7     +319.8      -5.9
+``_013026_``                1           +226.0       +230.2     +184.2      -46.0
+``_013028_``                1           +288.1       +301.3     +184.2      -117.1
+``_013056_``                1           +193.7       +197.2     +163.5      -33.7
+``_048890_``                1           +193.7       +197.2     +163.5      -33.7
+``clknet_leaf_5__010430_``  2           -            -          -           -
+``early_port_net_563129``   1           +673.4       +675.0     +632.5      -42.5
+``net1141``                 1           +956.1       +972.2     +926.1      -46.1
+``net2233``                 1           +956.1       +972.2     +926.1      -46.1
+``net2307``                 1           +274.7       +291.4     +287.7      -3.7
+``scan_en_tree_0_57_net``   2           -            -          -           -
+==========================  ==========  ===========  =========  ==========  ======
+
+Estimated hold at FF was +17.6 ps or
 more at every changed endpoint and scan input in both modes, so no ``HB2xp67`` was
 used.
 
