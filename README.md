@@ -278,8 +278,8 @@ to a scratch folder if you want the products outside the checkout.
 CI ends with a count of passed and failed checks. From a fresh clone with an empty
 `HOME`, `.ci/run` took 619 s (8 passed, 0 failed) on commit `1b06cf2` with nothing else
 running, 992 s (12 passed, 0 failed) on commit `81b6eed` beside the builds of a
-release run, and 754 s (13 passed, 0 failed) on the commit that added release 1.4's
-check, in a copy of the checkout beside other builds. A whole `make signoff` builds
+release run, and 979 s (13 passed, 0 failed) on commit `b66cf47`, release 1.4, beside
+the builds of its release run. A whole `make signoff` builds
 release 1.0, the grade and the base two at a time, then signs off the five designs one
 at a time, with the ECOs of releases 1.1 and 1.4 built during release 1.0's sign-off
 and each design's own checks during the next sign-off; each sign-off takes 25 to 40
