@@ -390,7 +390,8 @@ minutes.
   proof of the patched netlist before routing, not by the miter itself.
 - Release 1.4's setup budget before routing rests on parasitics estimated on the
   base's placement; the routed slacks at the four changed endpoints came within 4 ps of
-  it. The budget table reads only the first changed pin of each register.
+  it. The mapping step reads only the first changed pin of each register in the
+  miter's report, which is enough for this fix (one `D` pin each).
 - In release 1.4's sign-off, hold in `shift` at TT reads +6.7 ps against the base's
   +5.2 ps on a path whose cells and wires the fix does not touch, while the project's
   own TT check reads +3.9 ps on both; the cause was not traced.
