@@ -279,7 +279,7 @@ eco-clamp-irq-checks: $(IRQ_FINAL) $(IRQ_GDS) $(IRQ_SYNTH_NETLIST) $(IRQ_SRC)/ap
 		$(IRQ_MAKE) $$target || { echo "irq-checks: $$target FAIL"; status=1; }; \
 	done; \
 	for target in check-floorplan check-lef-pins check-map spare-report spare-report-faults mask-report \
-			mask-report-fault bench-checks bench-ones; do \
+			mask-report-fault bench-checks bench-ones mutants mutants-fault; do \
 		echo "irq-checks: $$target"; \
 		$(MAKE) --no-print-directory eco-clamp-irq-$$target || { echo "irq-checks: $$target FAIL"; status=1; }; \
 	done; \

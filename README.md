@@ -24,9 +24,11 @@ moved, sign-off counted 55 rerouted nets against a goal of at most 70, and the m
 report shows M1 to M7 and V1 to V6 changed and every base layer the same. Run 030 gave
 `SIGNOFF PASS coua_eqa_clamp_irq: 31 passed; not applicable: antenna, levels, record`
 with the record written ([runs/012_clamp_interrupt.rst](runs/012_clamp_interrupt.rst)).
-Release 1.4 is commit `b66cf47`; its sign-off with the release bars from a fresh
-clone, together with the four earlier designs, is run 031, whose outcome is given
-below once it has been recorded.
+Release 1.4's RTL, bench, layout and sign-off files are those of commit `b66cf47`;
+its release commit is the later one that adds the fix's own mutation check to its
+own checks, and its sign-off with the release bars from a fresh clone of that commit,
+together with the four earlier designs, is run 031, whose outcome is given below once
+it has been recorded.
 Release 1.3 (commit `81b6eed`), the production base, passed `make signoff` with the
 release bars from a fresh clone in run 028, together with releases 1.0 (commit
 `a0fae5b`), 1.1 (commit `e7b3717`) and 1.2 (commit `0027066`). Their RTL, constraints,
@@ -400,9 +402,9 @@ minutes.
   as the flow's last stage does; a later fix on it starts from that database.
 - Sign-off's mutation check draws no mutant in release 1.4's new lines. Their own
   mutation check (`make eco-clamp-irq-mutants`, `tb/mutants_clamp_irq.rst`) catches 41
-  of 43 faults there; the two on the reset of `irq` cannot reach `cfg_irq`. It is not
-  part of `make signoff` or of release 1.4's sign-off run, and was added after the
-  release commit, on the same RTL and bench.
+  of 43 faults there; the two on the reset of `irq` cannot reach `cfg_irq`. It runs
+  among the fix's own checks (`make eco-clamp-irq-checks`, so in `make signoff`), not
+  inside the sign-off command.
 
 The design was built and signed off with the tools listed in
 [tools/README.rst](tools/README.rst).
