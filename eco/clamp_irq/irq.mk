@@ -336,3 +336,21 @@ $(IRQ_FINAL_DIR)/$(DESIGN_TOP)_clamp_irq.png: $(call content,eco/metal_picture.t
 	@grep '^picture: ' $(IRQ_FINAL_DIR)/logs/picture.log
 
 eco-clamp-irq-picture: $(IRQ_FINAL_DIR)/$(DESIGN_TOP)_clamp_irq.png
+
+# Hold at TT in shift of the path whose sign-off reading moved between the base and the fix,
+# timed on each layout with the mode's constraints, then with each of the two references that
+# the layouts' hand-off constraints picked at TT.
+IRQ_REFERENCE_PATH := PATH_FROM='dsp_error[17]' PATH_TO='u_capture.port_planes[593]$$_DFF_P_/D' PATH_MIN_DELAY=20 \
+	REFERENCE_CLOCK=scan_clk REFERENCE_PINS='u_ctle_stats.low_multiplicand[12]$$_DFFE_PP_/CLK u_ctle_stats.hf_beat[11]$$_DFF_P_/CLK'
+.PHONY: eco-clamp-irq-reference-hold
+# The layouts' folders can be given, to read another build's (REFERENCE_BASE, REFERENCE_FIX).
+REFERENCE_BASE ?= $(SPARE_BUILD)/final
+REFERENCE_FIX ?= $(IRQ_FINAL_DIR)
+eco-clamp-irq-reference-hold:
+	@set -e; mkdir -p $(IRQ_DIR); for layout in base:$(REFERENCE_BASE) fix:$(REFERENCE_FIX); do \
+		name=$${layout%%:*}; dir=$${layout#*:}; \
+		$(PHYSICAL_ENV) SHIFT_SDC=$(SHIFT_SDC) CLOCK_MODE=shift CLOCK_DB=$$dir/$(DESIGN_TOP).odb \
+			CLOCK_SPEF=$$dir/$(DESIGN_TOP).spef REFERENCE_REPORT=$(IRQ_DIR)/reference_hold/$$name.rpt \
+			$(IRQ_REFERENCE_PATH) $(PNR) scripts/reference_hold.tcl 2>&1 | tee $(IRQ_DIR)/reference_hold_$$name.log \
+			| grep -E '^reference_hold: |Error'; \
+	done
