@@ -338,10 +338,13 @@ $(IRQ_FINAL_DIR)/$(DESIGN_TOP)_clamp_irq.png: $(call content,eco/metal_picture.t
 eco-clamp-irq-picture: $(IRQ_FINAL_DIR)/$(DESIGN_TOP)_clamp_irq.png
 
 # Hold at TT in shift of the path whose sign-off reading moved between the base and the fix,
-# timed on each layout with the mode's constraints, then with each of the two references that
-# the layouts' hand-off constraints picked at TT.
-IRQ_REFERENCE_PATH := PATH_FROM='dsp_error[17]' PATH_TO='u_capture.port_planes[593]$$_DFF_P_/D' PATH_MIN_DELAY=20 \
-	REFERENCE_CLOCK=scan_clk REFERENCE_PINS='u_ctle_stats.low_multiplicand[12]$$_DFFE_PP_/CLK u_ctle_stats.hf_beat[11]$$_DFF_P_/CLK'
+# timed on each layout with the mode's constraints, then with each of the references that the
+# layouts' hand-off constraints (first two) and sign-off's effective constraints of run 031
+# (last two, base then fix) picked at TT.
+REFERENCE_PINS ?= u_ctle_stats.low_multiplicand[12]$$_DFFE_PP_/CLK u_ctle_stats.hf_beat[11]$$_DFF_P_/CLK \
+	u_correlator.g_tap[28].u_tap.total[13]$$_DFF_P_/CLK u_row_reader.g_full_row.beat_row[226]$$_DFFE_PP_/CLK
+IRQ_REFERENCE_PATH = PATH_FROM='dsp_error[17]' PATH_TO='u_capture.port_planes[593]$$_DFF_P_/D' PATH_MIN_DELAY=20 \
+	REFERENCE_CLOCK=scan_clk REFERENCE_PINS='$(REFERENCE_PINS)'
 .PHONY: eco-clamp-irq-reference-hold
 # The layouts' folders can be given, to read another build's (REFERENCE_BASE, REFERENCE_FIX).
 REFERENCE_BASE ?= $(SPARE_BUILD)/final
