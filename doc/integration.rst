@@ -155,7 +155,10 @@ tell release 1.4 from earlier releases.
 
 Sign-off of the fix (run 030) gives the base's worst slacks within 0.2 ps, apart
 from hold in ``shift`` at TT (+6.7 ps against the base's +5.2 ps, on a path that the
-fix does not touch):
+fix does not touch; its input budget counts from a reference register picked by mean
+clock arrival, which the two added flops moved to one clocked 1.6 ps later, run 032 in
+``runs/012_clamp_interrupt.rst``). A top that times this port from another reference
+register sees the reading move by that register's clock arrival:
 
 .. list-table::
    :header-rows: 1

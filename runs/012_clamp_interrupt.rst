@@ -1,5 +1,5 @@
-Runs 029 and 030: the clamp interrupt in metal on the production base
-=====================================================================
+Runs 029 to 032: the clamp interrupt in metal on the production base
+====================================================================
 
 Release 1.4, ``coua_eqa_clamp_irq``, adds ``IRQ_STATUS[2]`` (``clamp_hit``) and
 ``IRQ_ENABLE[2]`` to the production base with spare cells and new metal alone. The
@@ -218,8 +218,9 @@ by less than 0.1 ps. Hold in ``shift`` at TT reads +6.7 ps in sign-off against +
 in the base, on the same path (``dsp_error[17]`` to ``u_capture.port_planes[593]``),
 whose cells and wires the fix did not touch; the project's own TT check gives +3.9 ps on
 both layouts, and ``signoff run --only slack,clocks,ir`` on the rebuilt base repeated
-run 027's +5.2 ps. The difference was not traced. The port budgets refer to registers
-chosen by their mean clock arrival, and the fix adds two registers.
+run 027's +5.2 ps. Run 032 below traces the difference to the budget's reference
+register, which sign-off picks by mean clock arrival and which the two added registers
+move.
 
 Mask list
 ---------
@@ -405,5 +406,106 @@ Not checked
 
 The pre-route budget rests on estimated parasitics; the routed slacks agree within
 4 ps. Only the four changed endpoints, the tapped nets and the clock groups were compared
-path by path. The ``shift`` TT hold difference above is unexplained. No ``tb/pending``
-row was needed.
+path by path. The ``shift`` TT hold difference above is traced in run 032. No
+``tb/pending`` row was needed.
+
+Run 031: release 1.4 from a fresh clone
+---------------------------------------
+
+Run 031 cloned commit ``12c4470`` (release 1.4's release commit: ``b66cf47``'s RTL,
+bench, layout and sign-off files, with the fix's own mutation check added to its own
+checks) into an empty folder beside the locked limits, on a new machine with an empty
+build folder, and ran ``make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release
+GRADE_SIGNOFF_FLAGS=--release SPARE_SIGNOFF_FLAGS=--release IRQ_SIGNOFF_FLAGS=--release``.
+It built release 1.0, the grade and the base two at a time, releases 1.1 and 1.4 beside
+release 1.0's sign-off, then signed off the five designs one at a time with the release
+bars, each design's own checks running during the next sign-off. Every final DEF came
+out with its recorded checksum (SHA-256 prefixes): release 1.0 ``13d0d831`` (run 013),
+the grade ``bdb35f19`` (run 023), the base ``c8b747b2`` (run 026) and release 1.4
+``4a4c3d5f`` (run 029). Release 1.1's is ``aadebb6b``, the same as on the previous
+machine's rebuild; run 016's was never recorded. The run took 4 h 20 min and exited 0.
+
+.. code-block:: text
+
+   release 1.0   PASS  frozen 6 of 6, goals 3 of 3, faults 6 of 6, record 20 of 20
+                 SIGNOFF PASS coua_eqa: 32 passed; not applicable: antenna, levels
+   release 1.1   PASS  frozen 7 of 7, goals 8 of 8, faults 3 of 3, record 20 of 20
+                 SIGNOFF PASS coua_eqa_clamp_count: 32 passed; not applicable: antenna, levels
+   grade         PASS  frozen 6 of 6, goals 3 of 3, faults 6 of 6, record 20 of 20
+                 SIGNOFF PASS coua_eqa_1g25: 32 passed; not applicable: antenna, levels
+   base          PASS  frozen 6 of 6, goals 3 of 3, faults 7 of 7, record 20 of 20
+                 SIGNOFF PASS coua_eqa_spare: 32 passed; not applicable: antenna, levels
+   release 1.4   PASS  frozen 7 of 7, goals 8 of 8, faults 9 of 9, record 20 of 20
+                 SIGNOFF PASS coua_eqa_clamp_irq: 32 passed; not applicable: antenna, levels
+   own-checks: PASS
+   eco-checks: PASS
+   grade-checks: PASS
+   spare-checks: PASS
+   irq-checks: PASS
+
+Release 1.4's sign-off with the release bars gave the figures of run 030 (setup
++46.0 ps, hold +5.1 ps), and its faults item caught all nine planted faults, the
+release-only ones (``model_arc_shift``, ``handoff_sdc_unconstrained``) among them. Its
+own checks include the mutation check on the new lines (41 of 43 caught, 2 equivalent)
+and that check's planted fault. Every design's own checks passed, so all five designs
+pass ``make signoff`` with the release bars from a fresh clone of the release commit,
+and ``tb/pending`` stays empty.
+
+CI (``.ci/run`` from a fresh clone of ``12c4470`` with an empty ``HOME``, beside
+this run's builds and first sign-offs) passed 13 checks in 966 s.
+
+Run 032: the ``shift`` hold reading at TT
+-----------------------------------------
+
+Sign-off read hold in ``shift`` at TT as +5.2 ps on the base and +6.7 ps on the fix, on
+the same path, ``dsp_error[17]`` through ``early_port_buffer_2053278`` and
+``port_hold_6204487`` to ``u_capture.port_planes[593]``. Run 031's sign-off reports
+(``timing/shift/TT/hold.rpt`` and ``effective.sdc`` of each design) give the cause: the
+port's minimum input delay of 20 ps counts from a reference register that sign-off
+picks by mean clock arrival, ``u_correlator.g_tap[28].u_tap.total[13]`` in the base
+(clock at 207.5 ps) and ``u_row_reader.g_full_row.beat_row[226]`` in the fix (209.1 ps).
+The data arrival moves with the reference, by 1.6 ps, and the capture side is the same
+(clock at 233.8 and 233.9 ps, required time 250.7 ps in both).
+
+``make eco-clamp-irq-reference-hold`` (``scripts/reference_hold.tcl``, commit
+``27d6f28``), run on run 031's final databases and SPEF files (``REFERENCE_BASE`` and
+``REFERENCE_FIX`` name their folders; it stopped with an error when one was missing), times the same path at TT in ``shift`` with the mode's
+constraints and then with each of four references: the two that the hand-off
+constraints picked and the two that sign-off picked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget reference
+     - Base (ps)
+     - Fix (ps)
+   * - the mode's constraints, read before the SPEF
+     - +3.855
+     - +3.858
+   * - ``u_ctle_stats.low_multiplicand[12]`` (hand-off, base)
+     - +6.361
+     - +6.384
+   * - ``u_ctle_stats.hf_beat[11]`` (hand-off, fix)
+     - +6.255
+     - +6.259
+   * - ``u_correlator.g_tap[28].u_tap.total[13]`` (sign-off, base)
+     - +6.047
+     - +6.050
+   * - ``u_row_reader.g_full_row.beat_row[226]`` (sign-off, fix)
+     - +7.951
+     - +7.962
+
+With one reference the two layouts agree within 0.03 ps, so the path did not change,
+and the reading follows the reference's clock arrival one for one. The fix adds two
+registers to ``scan_clk``, which moves the mean by about 0.01 ps but changes which
+register lies nearest to it; registers of equal mean distance differ in clock arrival,
+and the input port gets no reconvergence credit against a reference pin. The hand-off's
+two picks lie 0.1 ps apart, sign-off's 1.6 ps (1.9 ps in the flow's extraction above).
+No hold margin in the fix depends on it: the reading is higher in the fix.
+
+The project's own TT check (``scripts/hold_tt.tcl``) reads +3.9 ps on this path in both
+layouts because it reads the constraints, and so picks the reference, before the SPEF:
+the helper then took ``u_correlator.g_tap[0].u_tap.group_count[0]`` at 204.3 ps, and
+after the SPEF it picks the hand-off's register at 206.8 ps. The own check is thus
+2.5 ps more pessimistic than sign-off on this path; it was left as it is, because its
+figures are recorded for every release. Only this path and TT were traced.

@@ -33,3 +33,5 @@ run,commit,lanes,stage,wns_clk_core_ns,wns_clk_rx_ns,wns_clk_cfg_ns,tns_ns,hold_
 028,81b6eed,64,sign-off,0.046,,,0.000,0.0052,39,0,50713,7920,fresh clone; releases 1.0 and 1.1 the grade and the base with --release: SIGNOFF PASS for all four; records judged; faults 6/3/6/7 caught; own checks PASS on all four; DEFs 13d0d831 bdb35f19 c8b747b2
 029,238e582,64,route,0.042,0.156,0.158,0.000,,0,0,50713,7920,release 1.4: 26 spares of the base rewired in metal (2 flops 24 gates) and 55 nets routed in the router's edit session; budget met before routing; own checks PASS; mask list M1 to M7 and V1 to V6
 030,2da2aa8,64,sign-off,0.046,,,0.000,0.0051,,0,50713,7920,release 1.4 with --record; SIGNOFF PASS 31 passed; no cell added removed resized or moved; 55 nets rerouted of at most 70; six faults caught
+031,12c4470,64,sign-off,0.046,,,0.000,0.0051,,0,50713,7920,fresh clone on a new machine; releases 1.0 1.1 the grade the base and 1.4 with --release: SIGNOFF PASS for all five; records judged; faults 6/3/6/7/9 caught; own checks PASS on all five; DEFs 13d0d831 aadebb6b bdb35f19 c8b747b2 4a4c3d5f
+032,27d6f28,64,timing,,,,,,,,,,shift TT hold of dsp_error[17] on run 031's base and fix against four budget references: layouts agree within 0.03 ps per reference; sign-off's references 1.6 ps apart explain +5.2 against +6.7 ps

@@ -16,7 +16,8 @@ placed cells and the power straps of run 012; the right one (`flow/routed_pictur
 adds the signal wiring.
 
 **Status: release 1.4, the clamp interrupt made in metal on the production base,
-passes sign-off with the record and every own check.** Release 1.4 is
+passes sign-off with the release bars from a fresh clone, together with releases 1.0
+to 1.3, and every own check passes on all five layouts.** Release 1.4 is
 `coua_eqa_clamp_irq`: release 1.3's cells in release 1.3's places, fill included, with
 26 of its spare cells rewired in metal and via shapes alone to add `IRQ_STATUS[2]`
 (`clamp_hit`) and its enable `IRQ_ENABLE[2]`. No cell was added, removed, resized or
@@ -24,17 +25,19 @@ moved, sign-off counted 55 rerouted nets against a goal of at most 70, and the m
 report shows M1 to M7 and V1 to V6 changed and every base layer the same. Run 030 gave
 `SIGNOFF PASS coua_eqa_clamp_irq: 31 passed; not applicable: antenna, levels, record`
 with the record written ([runs/012_clamp_interrupt.rst](runs/012_clamp_interrupt.rst)).
-Release 1.4's RTL, bench, layout and sign-off files are those of commit `b66cf47`;
-its release commit is the later one that adds the fix's own mutation check to its
-own checks, and its sign-off with the release bars from a fresh clone of that commit,
-together with the four earlier designs, is run 031, whose outcome is given below once
-it has been recorded.
-Release 1.3 (commit `81b6eed`), the production base, passed `make signoff` with the
-release bars from a fresh clone in run 028, together with releases 1.0 (commit
-`a0fae5b`), 1.1 (commit `e7b3717`) and 1.2 (commit `0027066`). Their RTL, constraints,
-settings and flow still rebuild the same databases: on a new machine the base's final
-DEF kept run 026's checksum and release 1.0's run 013's. `make signoff` signs off all
-five designs, and `tb/pending` is empty. Known weaknesses are listed at the end.
+Release 1.4's release commit is `12c4470` (commit `b66cf47`'s RTL, bench, layout and
+sign-off files, with the fix's own mutation check added to its own checks). Run 031
+cloned it into an empty folder on a new machine and ran `make signoff` with the
+release bars for all five designs: `SIGNOFF PASS` with 32 passed for each of
+`coua_eqa`, `coua_eqa_clamp_count`, `coua_eqa_1g25`, `coua_eqa_spare` and
+`coua_eqa_clamp_irq`, every planted fault caught (6, 3, 6, 7 and 9), the record judged
+20 of 20 for each, and the own checks of all five passed, in 4 h 20 min.
+Releases 1.0 (commit `a0fae5b`), 1.1 (commit `e7b3717`), 1.2 (commit `0027066`) and
+1.3 (commit `81b6eed`) still rebuild the same databases: in run 031 the final DEFs
+kept their recorded checksums (release 1.0 run 013's `13d0d831`, the grade run 023's
+`bdb35f19`, the base run 026's `c8b747b2`, release 1.4 run 029's `4a4c3d5f`; release
+1.1's is `aadebb6b` on two machines). `make signoff` signs off all five designs, and
+`tb/pending` is empty. Known weaknesses are listed at the end.
 
 ## Targets and results
 
@@ -118,8 +121,10 @@ that the two new flops join.
 the runs, a before-and-after table against the base, the mask list and the trace of
 the base's CTLE level-sum path, which is 15 ps slower than release 1.1's mainly
 through a launch register that placement left unbuffered (13.3 ps) and the synthesis
-of the carry tail (6.7 ps). Known weaknesses of release 1.4 are listed with the others
-at the end.
+of the carry tail (6.7 ps). It also has release 1.4's release run (run 031) and the
+trace of the `shift` hold reading at TT that moved between the base and the fix
+(run 032: sign-off's budget reference register, not the path). Known weaknesses of
+release 1.4 are listed with the others at the end.
 
 ## Release 1.3: the production base
 
@@ -280,8 +285,9 @@ to a scratch folder if you want the products outside the checkout.
 CI ends with a count of passed and failed checks. From a fresh clone with an empty
 `HOME`, `.ci/run` took 619 s (8 passed, 0 failed) on commit `1b06cf2` with nothing else
 running, 992 s (12 passed, 0 failed) on commit `81b6eed` beside the builds of a
-release run, and 979 s (13 passed, 0 failed) on commit `b66cf47`, release 1.4, beside
-the builds of its release run. A whole `make signoff` builds
+release run, 979 s (13 passed, 0 failed) on commit `b66cf47` beside the builds of a
+release run, and 966 s (13 passed, 0 failed) on commit `12c4470`, release 1.4's release
+commit, beside run 031's builds and sign-offs on a new machine. A whole `make signoff` builds
 release 1.0, the grade and the base two at a time, then signs off the five designs one
 at a time, with the ECOs of releases 1.1 and 1.4 built during release 1.0's sign-off
 and each design's own checks during the next sign-off; each sign-off takes 25 to 40
@@ -394,9 +400,15 @@ minutes.
   base's placement; the routed slacks at the four changed endpoints came within 4 ps of
   it. The mapping step reads only the first changed pin of each register in the
   miter's report, which is enough for this fix (one `D` pin each).
-- In release 1.4's sign-off, hold in `shift` at TT reads +6.7 ps against the base's
-  +5.2 ps on a path whose cells and wires the fix does not touch, while the project's
-  own TT check reads +3.9 ps on both; the cause was not traced.
+- Port budgets count from the register nearest the mean clock arrival, so adding
+  registers can move a port path's hold reading without touching it: release 1.4's
+  sign-off reads +6.7 ps in `shift` at TT against the base's +5.2 ps on the same path,
+  because its reference register's clock arrives 1.6 ps later (run 032).
+- The project's own TT hold check (`scripts/hold_tt.tcl`) reads the constraints before
+  the SPEF, so its budget reference is picked on unloaded clock wires; on the base and
+  release 1.4 that reads `dsp_error[17]` 2.5 ps more pessimistically than with the
+  reference picked after the SPEF (run 032). It was left so, because its figures are
+  recorded for every release.
 - Release 1.4's final database is read back from the spliced DEF, with the edit
   session's routing guides and dont_touch marks set again from lists, and extracted
   as the flow's last stage does; a later fix on it starts from that database.
