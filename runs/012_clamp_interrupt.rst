@@ -505,7 +505,9 @@ No hold margin in the fix depends on it: the reading is higher in the fix.
 
 The project's own TT check (``scripts/hold_tt.tcl``) reads +3.9 ps on this path in both
 layouts because it reads the constraints, and so picks the reference, before the SPEF:
-the helper then took ``u_correlator.g_tap[0].u_tap.group_count[0]`` at 204.3 ps, and
-after the SPEF it picks the hand-off's register at 206.8 ps. The own check is thus
-2.5 ps more pessimistic than sign-off on this path; it was left as it is, because its
-figures are recorded for every release. Only this path and TT were traced.
+the mean-arrival procedure (``at_mean_arrival``) then took
+``u_correlator.g_tap[0].u_tap.group_count[0]`` at 204.3 ps, and after the SPEF it picks
+the hand-off's register at 206.8 ps. The own check is thus 2.5 ps more pessimistic on
+this path than with the reference picked after the SPEF, and 1.3 to 2.8 ps below
+sign-off's readings; it was left as it is, because its figures are recorded for every
+release. Only this path and TT were traced.

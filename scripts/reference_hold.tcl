@@ -39,14 +39,14 @@ proc path_figures {label port endpoint} {
   puts [format "reference_hold: %-60s slack %8.3f ps, reconvergence credit %7.3f ps" $label $slack $crpr]
   return $text
 }
-# the reference that the budget helper picks in this session
+# the reference that the mean-arrival procedure picks in this session
 set picked [at_mean_arrival $::env(REFERENCE_CLOCK)]
 set at [lsearch $picked -reference_pin]
 if {$at < 0} {
-  error "reference_hold: FAIL, the helper gave no reference pin: '$picked'"
+  error "reference_hold: FAIL, the mean-arrival procedure gave no reference pin: '$picked'"
 }
 set picked_pin [get_full_name [lindex $picked $at+1]]
-puts "reference_hold: the mean-arrival helper picks $picked_pin for $::env(REFERENCE_CLOCK) at TT"
+puts "reference_hold: the mean-arrival procedure picks $picked_pin for $::env(REFERENCE_CLOCK) at TT"
 set text [path_figures "constraints of $mode" $port $endpoint]
 set report_dir [file dirname $::env(REFERENCE_REPORT)]
 file mkdir $report_dir
