@@ -126,11 +126,30 @@ check-models: $(VIEWS_LIBERTY)
 # The kit's sequential library of each corner gives the operating conditions that a model must carry.
 VIEWS_KIT_LIBERTY = $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib
 
-check-views: $(HANDOFF_DIR)/MANIFEST.txt $(VIEWS_LIBERTY)
+define check_views
 	$(PYTHON) scripts/check_views.py --top $(DESIGN_TOP) --netlist $(FINAL_DIR)/$(DESIGN_TOP).v \
 		--def $(FINAL_DIR)/$(DESIGN_TOP).def --lef $(VIEWS_LEF) \
 		$(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib \
 			--kit-liberty $(corner)=$(call VIEWS_KIT_LIBERTY,$(corner)))
+endef
+
+check-views: $(HANDOFF_DIR)/MANIFEST.txt $(VIEWS_LIBERTY)
+	$(check_views)
+
+# one view written again from the final database as it stands, and the views checked as they stand
+# Neither rebuilds anything before it, so a planted fault can rewrite one model of a finished layout.
+.PHONY: view-only check-views-only
+
+view-only:
+	@case " abstract $(VIEW_CORNERS) " in *" $(VIEW) "*) ;; \
+		*) echo "views: FAIL, VIEW=$(VIEW) is none of abstract $(VIEW_CORNERS)"; exit 1;; esac
+	$(call analysis_inputs,$(FINAL_DB) $(VIEWS_SDC),views,final)
+	$(call view_session,$(VIEW))
+	@grep -q '^views: wrote ' $(VIEWS_WORK)/logs/$(VIEW).log || { echo "views: FAIL, $(VIEW) not written"; exit 1; }
+
+check-views-only:
+	$(call analysis_inputs,$(FINAL_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)/$(DESIGN_TOP).def $(VIEWS_LEF) $(VIEWS_LIBERTY),check_views,views)
+	$(check_views)
 
 clean::
 	rm -rf $(VIEWS_DIR) $(HANDOFF_DIR)
