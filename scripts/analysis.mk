@@ -144,3 +144,70 @@ check-models-planted:
 		tail -n 5 $(MODEL_PLANTED_DIR)/model_compare.log; \
 		echo "model_planted: FAIL, exit status $$status and $$problems problems, where one on the shifted arc was due"; exit 1; \
 	fi
+
+# every scene timed alone against all scenes in one session, as the repair sessions load them
+# A view session that loads a second corner writes the wrong corner's figures (flow/views.tcl), so this shows
+# whether the repair sessions, whose scenes each read their own corner's cells, see in each scene what a session
+# of that scene alone sees, hold at FF above all. Paths between registers are judged; port paths are listed,
+# because their budgets count from a register that the constraints pick once per mode when they are read.
+SCENE_MIX_DIR := $(ANALYSIS_DIR)/scene_mix
+SCENE_MIX_TOLERANCE_PS := 0.01
+SCENE_MIX_ALONE := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
+
+scene_mix_session = $(CHECK_ENV) SCENE_MIX_MODES="$(1)" SCENE_MIX_CORNERS="$(2)" SCENE_MIX_TABLE=$(SCENE_MIX_DIR)/$(3).csv \
+	$(PNR) scripts/scene_mix.tcl > $(SCENE_MIX_DIR)/logs/$(3).log 2>&1 && touch $(SCENE_MIX_DIR)/$(3).done &
+
+scene_mix_judge = $(PYTHON) scripts/scene_mix.py --alone $(foreach scene,$(SCENE_MIX_ALONE),$(1)/$(scene).csv) \
+	--together $(1)/together.csv --tolerance-ps $(SCENE_MIX_TOLERANCE_PS) --report $(2)
+
+.PHONY: check-scene-mix check-scene-mix-planted
+
+check-scene-mix: private PNR_THREADS = $(ANALYSIS_THREADS)
+check-scene-mix:
+	$(call analysis_inputs,$(ANALYSIS_FINAL),scene_mix,final)
+	@rm -rf $(SCENE_MIX_DIR)
+	@mkdir -p $(SCENE_MIX_DIR)/logs
+	@echo "scene_mix: $(words $(SCENE_MIX_ALONE)) single-scene sessions and one with all scenes, logs in $(SCENE_MIX_DIR)/logs"
+	@start=$$(date +%s); \
+	$(call scene_mix_session,$(TIMING_MODES),$(TIMING_CORNERS),together) \
+	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(call scene_mix_session,$(mode),$(corner),$(mode)_$(corner)))) \
+	wait; \
+	failed=0; \
+	for session in together $(SCENE_MIX_ALONE); do \
+		grep -h '^scene_mix: .* rows in ' $(SCENE_MIX_DIR)/logs/$$session.log; \
+		if [ ! -e $(SCENE_MIX_DIR)/$$session.done ]; then \
+			grep -h -E 'Error|ERROR|FAIL' $(SCENE_MIX_DIR)/logs/$$session.log; \
+			echo "scene_mix: FAIL in the $$session session"; failed=1; \
+		fi; \
+	done; \
+	[ $$failed -eq 0 ] && \
+	$(call scene_mix_judge,$(SCENE_MIX_DIR),$(SCENE_MIX_DIR)/scene_mix.rpt) && \
+	echo "scene_mix: done in $$(( $$(date +%s) - start )) s"
+
+# planted fault: the shared session's FF hold between registers of the first clock in func made 2 ps worse,
+# judged against the single-scene tables of the last check-scene-mix
+SCENE_MIX_PLANTED_DIR := $(SCENE_MIX_DIR)/planted
+
+check-scene-mix-planted:
+	@for session in together $(SCENE_MIX_ALONE); do \
+		if [ ! -e $(SCENE_MIX_DIR)/$$session.done ] || [ ! -s $(SCENE_MIX_DIR)/$$session.csv ]; then \
+			echo "scene_mix_planted: FAIL, no $$session table in $(SCENE_MIX_DIR), run make check-scene-mix first"; exit 1; \
+		fi; \
+	done
+	@rm -rf $(SCENE_MIX_PLANTED_DIR)
+	@mkdir -p $(SCENE_MIX_PLANTED_DIR)
+	@cp $(foreach scene,$(SCENE_MIX_ALONE),$(SCENE_MIX_DIR)/$(scene).csv) $(SCENE_MIX_PLANTED_DIR)/
+	@awk -F, -v OFS=, '!done && $$1 == "func" && $$2 == "FF" && $$3 == "min" && $$4 == "registers" { $$6 = sprintf("%.4f", $$6 - 2); done = 1 } \
+		{ print } END { if (!done) exit 1 }' $(SCENE_MIX_DIR)/together.csv > $(SCENE_MIX_PLANTED_DIR)/together.csv \
+		|| { echo "scene_mix_planted: FAIL, no func FF hold row to shift"; exit 1; }
+	@status=0; \
+	$(call scene_mix_judge,$(SCENE_MIX_PLANTED_DIR),$(SCENE_MIX_PLANTED_DIR)/scene_mix.rpt) \
+		> $(SCENE_MIX_PLANTED_DIR)/scene_mix.log 2>&1 || status=$$?; \
+	grep -h '^problem: ' $(SCENE_MIX_PLANTED_DIR)/scene_mix.rpt | sed 's/^/scene_mix_planted: /'; \
+	problems=$$(grep -c '^problem: ' $(SCENE_MIX_PLANTED_DIR)/scene_mix.rpt); \
+	if [ $$status -eq 1 ] && [ "$$problems" = 1 ] && grep -q '^problem: func FF hold [^ ]* registers: .*difference -2' $(SCENE_MIX_PLANTED_DIR)/scene_mix.rpt; then \
+		echo "scene_mix_planted: PASS, the check fails on the shifted FF hold alone"; \
+	else \
+		tail -n 5 $(SCENE_MIX_PLANTED_DIR)/scene_mix.log; \
+		echo "scene_mix_planted: FAIL, exit status $$status and $$problems problems, where one on the shifted hold was due"; exit 1; \
+	fi
