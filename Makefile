@@ -87,7 +87,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff own-checks
 
 own-checks:
-	@status=0; for target in check-floorplan check-layout check-views check-models check-handoff-sdc scan-shift reset-sim bench-checks bench-ones; do \
+	@status=0; for target in check-floorplan check-layout check-views check-models check-scene-mix check-handoff-sdc scan-shift reset-sim bench-checks bench-ones; do \
 		echo "own-checks: $$target"; \
 		$(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAIL"; status=1; }; \
 	done; \

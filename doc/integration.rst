@@ -213,7 +213,14 @@ the folder needs this repository's tools to read.
 
 Each timing model is written in a session of its own with one corner loaded, from the
 functional constraints without their ``set_driving_cell`` lines, so the fast model
-carries the fast clock to output and your drivers set the input slew.
+carries the fast clock to output and your drivers set the input slew. ``make
+check-views`` fails on a model whose operating conditions are not its corner's, or
+whose ``dsp_coef`` clock to output at FF is not faster than at SS. A model that loads
+more than one corner, written as a planted fault of sign-off (``views_corner_mix``:
+the FF model written with the SS cells loaded after FF's), names FF's conditions but
+carries SS's clock to output, 335.1 to 409.7 ps in both models, and the check reports
+it (run 033, ``runs/013_view_corners.rst``). If you write models of your own from the
+database, load one corner in each session.
 
 Constraints
 -----------

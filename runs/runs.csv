@@ -35,3 +35,5 @@ run,commit,lanes,stage,wns_clk_core_ns,wns_clk_rx_ns,wns_clk_cfg_ns,tns_ns,hold_
 030,2da2aa8,64,sign-off,0.046,,,0.000,0.0051,,0,50713,7920,release 1.4 with --record; SIGNOFF PASS 31 passed; no cell added removed resized or moved; 55 nets rerouted of at most 70; six faults caught
 031,12c4470,64,sign-off,0.046,,,0.000,0.0051,,0,50713,7920,fresh clone on a new machine; releases 1.0 1.1 the grade the base and 1.4 with --release: SIGNOFF PASS for all five; records judged; faults 6/3/6/7/9 caught; own checks PASS on all five; DEFs 13d0d831 aadebb6b bdb35f19 c8b747b2 4a4c3d5f
 032,27d6f28,64,timing,,,,,,,,,,shift TT hold of dsp_error[17] on run 031's base and fix against four budget references: layouts agree within 0.03 ps per reference; sign-off's references 1.6 ps apart explain +5.2 against +6.7 ps
+033,56fffcd,64,sign-off,,,,,,,,,,release 1.0 layout of run 031: signoff --only faults 5 of 5 caught in 667 s; views_corner_mix (FF model written with the SS cells loaded after FF) caught by the views check
+034,778c215,64,timing,,,,,,,,,,run 031 layouts of all five designs: each scene alone against all six scenes in one session; between registers equal within 0.0000 ps; port budgets differ by up to 18.5 ps setup and 14.1 ps hold

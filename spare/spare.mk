@@ -76,7 +76,7 @@ spare-check-lef-pins:
 # the project's own checks on the base's layout
 # The bench with its range checks, from reset and from all ones, runs on release 1.1's patched RTL at the
 # release's core period, which the base shares.
-SPARE_CHECKS := check-floorplan check-layout hold-buffer-groups check-views check-models check-handoff-sdc scan-shift \
+SPARE_CHECKS := check-floorplan check-layout hold-buffer-groups check-views check-models check-scene-mix check-handoff-sdc scan-shift \
 	reset-sim spare-cells
 
 .PHONY: spare-checks spare-signoff-run spare-signoff

@@ -126,7 +126,7 @@ ECO_CHECK_VARS := FINAL_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_DIR)/views MODEL_VI
 	SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift RESET_SIM_DIR=$(ECO_DIR)/reset_sim RESET_RTL_LIST=$(ECO_RTL_LIST) \
 	RESET_NETLIST=$(ECO_SYNTH_NETLIST)
 ECO_CHECK_OLD := $(foreach file,$(ECO_FINAL) $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds $(ECO_SYNTH_NETLIST),-o $(file))
-ECO_CHECKS := check-eco-floorplan check-layout check-views check-models check-handoff-sdc scan-shift reset-sim
+ECO_CHECKS := check-eco-floorplan check-layout check-views check-models check-scene-mix check-handoff-sdc scan-shift reset-sim
 ECO_MAKE = $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(ECO_CHECK_OLD)
 
 .PHONY: eco-clamp-count-views eco-clamp-count-checks check-eco-floorplan

@@ -248,7 +248,7 @@ IRQ_CHECK_VARS := FINAL_DIR=$(IRQ_FINAL_DIR) VIEWS_DIR=$(IRQ_DIR)/views MODEL_VI
 IRQ_CHECK_OLD := $(foreach file,$(IRQ_FINAL) $(IRQ_GDS) $(IRQ_SYNTH_NETLIST) $(SPARE_BUILD)/synth/lanes$(LANES)/synth.v \
 	$(IRQ_SPARE_DIR)/spare_cells.csv $(IRQ_DIR)/mask_report/mask_report.csv,-o $(file))
 IRQ_MAKE = $(SPARE_MAKE) $(IRQ_CHECK_VARS) $(IRQ_CHECK_OLD)
-IRQ_CHECKS := check-layout hold-buffer-groups check-views check-models check-handoff-sdc scan-shift reset-sim
+IRQ_CHECKS := check-layout hold-buffer-groups check-views check-models check-scene-mix check-handoff-sdc scan-shift reset-sim
 
 .PHONY: eco-clamp-irq-views eco-clamp-irq-checks eco-clamp-irq-check-floorplan eco-clamp-irq-check-lef-pins
 

@@ -74,7 +74,7 @@ grade-$(GRADE_NAME)-check-lef-pins:
 		--lef $(GRADE_BUILD)/handoff/$(DESIGN_TOP).lef
 
 # the project's own checks on the grade's layout
-GRADE_CHECKS := check-floorplan check-layout hold-buffer-groups check-views check-models check-handoff-sdc scan-shift \
+GRADE_CHECKS := check-floorplan check-layout hold-buffer-groups check-views check-models check-scene-mix check-handoff-sdc scan-shift \
 	reset-sim
 
 grade-$(GRADE_NAME)-checks: grade-$(GRADE_NAME)-prepare

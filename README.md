@@ -126,6 +126,25 @@ trace of the `shift` hold reading at TT that moved between the base and the fix
 (run 032: sign-off's budget reference register, not the path). Known weaknesses of
 release 1.4 are listed with the others at the end.
 
+## Timing views and scenes with several corners
+
+Sign-off's guide to closing asks for each corner's timing view to be written in a run
+of its own, because with several corners loaded the fast view gets the slow delays.
+The flow has always written each model in a session of one corner
+(`flow/views.tcl`). Run 033 shows that the project's views check catches the other
+way: the planted fault `views_corner_mix` in `signoff/coua_eqa.toml` writes the FF
+model with the SS cells loaded after FF's, the model carries the SS clock to output
+under FF's name, and `make check-views-only` fails on it. Run 034 (`make
+check-scene-mix`, now one of every design's own checks) times each mode and corner of
+every released layout alone and all six together, as the flow's repair sessions load
+them: between registers the figures are equal in all five layouts, so the repairs see
+each corner's own cell delays. The port budgets are not: they count from a register
+that the constraints pick when they are read, once per mode in a shared session, and
+differ by up to 18.5 ps (setup) and 14.1 ps (hold), which is a likely cause of the
+grade's thin TT hold in `shift` (a session of TT alone reads +2.59 ps, the shared one
++7.33 ps). [runs/013_view_corners.rst](runs/013_view_corners.rst) has both runs. The
+released layouts are unchanged.
+
 ## Release 1.3: the production base
 
 Release 1.3 is the configuration `coua_eqa_spare`, the base for production: release
@@ -253,6 +272,9 @@ to a scratch folder if you want the products outside the checkout.
 | `make views` | LEF, timing models and the hand-off folder `build/handoff` |
 | `make equiv` | equivalence of the last netlist with the RTL |
 | `make own-checks` | the project's own checks on the final layout |
+| `make view-only VIEW=FF` | one view (`SS`, `FF` or `abstract`) written again from the final database as it stands |
+| `make check-views-only` | the views check on the views as they stand, rebuilding nothing |
+| `make check-scene-mix` | each mode and corner timed alone and all together; fails when paths between registers differ |
 | `make ci` | the test command: what CI runs (see below) |
 | `make eco-clamp-count` | release 1.1: the CLAMP_COUNT ECO on the release 1.0 database, with its report |
 | `make eco-clamp-count-views` | release 1.1's hand-off folder `build/eco/clamp_count/handoff` |
@@ -391,6 +413,13 @@ minutes.
   3.4 ps on the AXI read-address setup arcs, and leave out the clock-to-output derate
   and shift mode (see `doc/integration.rst`).
 - `scan_in` starts on `clk_core` in `func` only to give its crossing bound an arrival.
+- The flow's repair sessions load both modes at SS, TT and FF together, and the
+  constraints' mean-arrival procedure then picks each mode's budget reference register
+  once, not once per corner. Their port budgets differ from a session of one corner by
+  up to 18.5 ps (setup) and 14.1 ps (hold) on the released layouts (run 034); on the
+  grade's scan inputs at TT the repair could see +7.33 ps where the corner has
+  +2.59 ps. Sign-off and the own checks read each corner alone and pass; the stages
+  are unchanged, because a change would alter the released layouts.
 
 - Release 1.4's recipe (`eco/clamp_irq/patch.txt`) is written by hand against the
   base's final netlist, with the groups of each cell chosen by hand near the cone's
