@@ -310,7 +310,8 @@ running, 992 s (12 passed, 0 failed) on commit `81b6eed` beside the builds of a
 release run, 979 s (13 passed, 0 failed) on commit `b66cf47` beside the builds of a
 release run, and 966 s (13 passed, 0 failed) on commit `12c4470`, release 1.4's release
 commit, beside run 031's builds and sign-offs on a new machine, and 888 s (13 passed,
-0 failed) on commit `e5cc2bc`, which adds run 031's record, with nothing else running. A whole `make signoff` builds
+0 failed) on commit `e5cc2bc`, which adds run 031's record, with nothing else running,
+and 931 s (13 passed, 0 failed) on commit `341aa1b`, which adds runs 033 and 034. A whole `make signoff` builds
 release 1.0, the grade and the base two at a time, then signs off the five designs one
 at a time, with the ECOs of releases 1.1 and 1.4 built during release 1.0's sign-off
 and each design's own checks during the next sign-off; each sign-off takes 25 to 40
