@@ -88,16 +88,29 @@ foreach inst [$block getInsts] {
     if {[llength $pin] != 1 || ![get_property $pin is_clock] || [$iterm getNet] eq "NULL"} {
       continue
     }
+    # A clock gate that drives the pin alone comes off the tree with it, and is hung again ahead of the pin's buffer.
+    set gate ""
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 2} {
+      set gate [$driver getInst]
+      set net [[$gate findITerm CLK] getNet]
+    }
     set root ""
-    dict for {clock net} $port_nets {
-      if {[$iterm getNet] in [tree_nets $net]} {
-        set root $net
+    dict for {clock port_net} $port_nets {
+      if {$net in [tree_nets $port_net]} {
+        set root $port_net
       }
     }
     if {$root eq ""} {
       error "cts: [$inst getName]/[[$iterm getMTerm] getName] is on no tree of a clock port"
     }
-    lappend macro_clock_pins [list $iterm $root]
+    if {$gate eq ""} {
+      lappend macro_clock_pins [list $iterm $root]
+    } else {
+      lappend macro_clock_pins [list $iterm $root $gate]
+      [$gate findITerm CLK] disconnect
+    }
     $iterm disconnect
   }
 }
@@ -112,8 +125,9 @@ puts "cts: trees built"
 # part of its tree, so that it is clocked with those registers and its 25 fF slow no leaf
 set macro_buffer [$db findMaster $cts_macro_buffer]
 set index 0
+set gated_pins 0
 foreach entry $macro_clock_pins {
-  lassign $entry iterm port_net
+  lassign $entry iterm port_net gate
   lassign [$iterm getAvgXY] - pin_x pin_y
   set best ""
   set best_distance 0
@@ -140,14 +154,34 @@ foreach entry $macro_clock_pins {
   set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_net_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[[$best getInst] findITerm A] getNet]
+  set feed [[[$best getInst] findITerm A] getNet]
+  set buffer_x [expr {min($pin_x, [$core xMax] - [$macro_buffer getWidth])}]
+  if {$gate eq ""} {
+    [$buffer findITerm A] connect $feed
+  } else {
+    # Feed a gated pin nearer the root by the levels that the gate's delay takes, so that it still arrives with
+    # the registers that write and read it, and place the gate beside its buffer in the pin channel.
+    for {set level 0} {$level < $cts_macro_gate_levels} {incr level} {
+      set upper [$feed getFirstOutput]
+      if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+        break
+      }
+      set feed [[[$upper getInst] findITerm A] getNet]
+    }
+    [$gate findITerm CLK] connect $feed
+    [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    $gate setLocation [expr {max([$core xMin], $buffer_x - [[$gate getMaster] getWidth])}] $pin_y
+    $gate setPlacementStatus PLACED
+    incr gated_pins
+  }
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation [expr {min($pin_x, [$core xMax] - [$macro_buffer getWidth])}] $pin_y
+  $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
   incr index
 }
-puts "cts: $index SRAM clock pins hung on the register trees"
+puts "cts: $index SRAM clock pins hung on the register trees, $gated_pins of them behind their clock gates"
 
 # give a buffer to every clock gate or mux that drives registers alone
 set gate_buffers 0
@@ -252,7 +286,7 @@ puts "cts: $cts_scan_clock buffered at ([ord::dbu_to_microns $x], [ord::dbu_to_m
 # group the registers by the functional tree that clocks them, a generated clock by the tree of its gate
 set ::clock_tree_built 1
 define_timing_scenes {func shift} {SS}
-set_mode func
+select_mode func
 set groups {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -309,11 +343,7 @@ write_db $cts_dir/6_tree.odb
 
 # time the tree in both modes at every corner, with port budgets from the built tree
 define_timing_scenes $timing_modes $timing_corners
-foreach mode $timing_modes {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+propagate_clocks $timing_modes
 estimate_parasitics -placement
 report_clock_latency -digits 1 > $reports/latency_before_repair.rpt
 

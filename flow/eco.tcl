@@ -32,11 +32,7 @@ read_db $finish_dir/$design.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 define_timing_scenes $timing_modes $timing_corners
-foreach mode $timing_modes {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+propagate_clocks $timing_modes
 source $platform/setRC.tcl
 read_spef $finish_dir/$design.spef
 note "read $finish_dir/$design.odb and its parasitics, margins setup $eco_setup_margin ps, hold $eco_hold_margin ps"
@@ -57,13 +53,16 @@ proc scene_figures {} {
   global timing_modes timing_corners
   set figures {}
   foreach mode $timing_modes {
-    set_mode $mode
+    select_mode $mode
     foreach corner $timing_corners {
+      if {[llength [timing_mode_names $mode]] > 1} {
+        select_mode $mode $corner
+      }
       set scene ${mode}_[string tolower $corner]
       lappend figures [list $scene [worst_slack $scene max] [worst_slack $scene min]]
     }
   }
-  set_mode func
+  select_mode func
   return $figures
 }
 

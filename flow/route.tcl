@@ -18,11 +18,7 @@ if {$step eq "global"} {
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 define_timing_scenes $timing_modes $timing_corners
-foreach mode $timing_modes {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+propagate_clocks $timing_modes
 source $platform/setRC.tcl
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_global_routing_layer_adjustment $route_signal_layers $route_layer_adjustment
@@ -91,17 +87,15 @@ if {$step eq "global"} {
   # repair the nets that case analysis holds constant too, such as test_mode into the clock gates
   # The repair passes over a constant net, yet sign-off still checks its slew. Reading the constraints again restores the case analysis.
   foreach mode $timing_modes {
-    set_mode $mode
-    unset_case_analysis [get_ports $route_constant_ports]
+    foreach name [timing_mode_names $mode] {
+      set_mode $name
+      unset_case_analysis [get_ports $route_constant_ports]
+    }
   }
-  set_mode func
+  select_mode func
   repair_design
   define_timing_scenes $timing_modes $timing_corners
-  foreach mode $timing_modes {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-  }
-  set_mode func
+  propagate_clocks $timing_modes
   estimate_parasitics -global_routing
 
   # repair setup at SS, then hold in both modes at every corner
