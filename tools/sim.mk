@@ -4,6 +4,7 @@ SIM := poppy
 
 # compiled two-state builds, which take Verilator's options and run-time plusargs
 SIM_COMPILE := $(SIM) verilate
+SIM_EVENT := $(SIM) sim --timescale 1ns/1ps
 SIM_SEED ?= 1
 RESET_SIM_DIR := $(BUILD)/reset_sim
 RESET_RTL_LIST ?= rtl/files.f
