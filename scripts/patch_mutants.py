@@ -28,8 +28,12 @@ STATEMENT = re.compile(r"^(?P<indent>\s*)(?:assign\s+|(?P<label>\w+)\s*:\s*)?(?P
 DECLARATION = re.compile(r"^\s*(?:(?:input|output|inout)\s+)?(?:localparam\s+)?logic\s*"
                          r"(?P<ranges>(?:\[\s*\d+\s*:\s*\d+\s*\]\s*)*)(?P<name>\w+)")
 RESET_BRANCH = re.compile(r"^(?:end\s+else\s+)?if\s*\(\s*!\s*\w*rst\w*\s*\)")
+INSTANCE = re.compile(r"^\s*(?P<module>\w+)\s+(?:#\s*\(.*\)\s*)?(?P<instance>\w+)\s*\(\s*$")
+CONNECTION = re.compile(r"^\s*\.(?P<port>\w+)\s*\((?P<expression>.*)\)\s*,?\s*$")
+PORT = re.compile(r"\b(?P<direction>input|output|inout)\b[^;,)]*?(?P<name>\w+)\s*(?=[,)]|$)")
 KINDS = ("operand stuck at 0", "operand stuck at 1", "operand inverted", "comparison inverted",
-         "next state inverted", "reset inverted", "reset removed", "bit swapped")
+         "next state inverted", "reset inverted", "reset removed", "bit swapped", "connection stuck at 0",
+         "connection stuck at 1", "connection inverted")
 STATUSES_PASSING = ("caught", "equivalent")
 
 print_lock = threading.Lock()
@@ -328,6 +332,8 @@ class Mutant:
     message: str = ""
     seconds: float = 0.0
     bench: list = None
+    checks: str = None
+    extra: bool = True
 
     @property
     def key(self):
@@ -375,6 +381,8 @@ def statement_faults(statement, line, widths, bit):
     size = width(tree, line, widths)
     target = statement.target
     faults = []
+    if bit is None and any(width(node, line, widths) > 1 for node in walk(tree) if node.kind != "paren"):
+        raise ValueError("a vector on a line of a patch that widens no declaration, so no bit to fault")
 
     # Reset value
     if statement.reset:
@@ -406,7 +414,7 @@ def statement_faults(statement, line, widths, bit):
         faults.append(("next state inverted", f"{target} next state {what}", splice(tree, text)))
 
     # Bit of a read or enable select
-    if target.endswith("read_value") or "enable" in target:
+    if bit is not None and (target.endswith("read_value") or "enable" in target):
         label = f"read {statement_label(line)}" if target.endswith("read_value") else f"{target} load"
         for neighbour in (bit - 1, bit + 1):
             if 0 <= neighbour < size and size > bit:
@@ -420,14 +428,72 @@ def statement_label(line):
     return match.group("label") or match.group("target")
 
 
-def draw(source, patch):
+def port_directions(module, paths):
+    # Read the port list of a module from the first file that declares it
+    for path in paths:
+        text = "\n".join(strip_comment(line) for line in Path(path).read_text().splitlines())
+        match = re.search(rf"\bmodule\s+{module}\b(?:\s*#\s*\((?:[^()]|\([^()]*\))*\))?\s*\((?P<ports>.*?)\);",
+                          text, re.S)
+        if match:
+            return {port.group("name"): port.group("direction") for port in PORT.finditer(match.group("ports"))}
+    return None
+
+
+def connection_faults(source, added, module_files):
+    # Fault each input connection on an added line as a whole: stuck at 0, stuck at 1 and inverted
+    faults = []
+    for path, lines_added in added.items():
+        lines = (source / path).read_text().splitlines()
+        widths = declared_widths(lines)
+        instance = None
+        for number, line in enumerate(lines, start=1):
+            code = strip_comment(line)
+            header = INSTANCE.match(code)
+            if header and header.group("module") not in ("module", "if", "for", "case"):
+                instance = header
+            elif code.strip().startswith(");"):
+                instance = None
+            connection = CONNECTION.match(code)
+            if not connection or instance is None or number not in lines_added:
+                continue
+            directions = port_directions(instance.group("module"), module_files)
+            if directions is None:
+                fail(f"{path}:{number}: no file declares module {instance.group('module')}")
+            port = connection.group("port")
+            if port not in directions:
+                fail(f"{path}:{number}: module {instance.group('module')} has no port {port}")
+            if directions[port] != "input":
+                continue
+            start, end = connection.start("expression"), connection.end("expression")
+            try:
+                tree = Parser(code, start, end).whole()
+                size = width(tree, code, widths)
+            except ValueError as error:
+                fail(f"{path}:{number}: {error}")
+            if size != 1:
+                fail(f"{path}:{number}: the connection of {port} is {size} bits wide, and only single bits "
+                     "are faulted")
+            text = code[start:end]
+            operand = f"({text})" if tree.kind in ("binary", "unary") else text
+            name = f"{instance.group('instance')}.{port}"
+            for kind, what, replacement in (("connection stuck at 0", "stuck at 0", "1'b0"),
+                                            ("connection stuck at 1", "stuck at 1", "1'b1"),
+                                            ("connection inverted", "inverted", f"~{operand}")):
+                faults.append((path, number, kind, f"{name} {what}", line[:start] + replacement + line[end:]))
+    return faults
+
+
+def draw(source, patch, connections=False, module_files=()):
     added, removed = added_lines(patch)
     if not any(added.values()):
         fail(f"{patch} adds no line")
     bits = new_bits(added, removed)
-    if len(bits) != 1:
+    if len(bits) == 1:
+        bit = bits[0]
+    elif not bits and connections:
+        bit = None
+    else:
         fail(f"{patch} widens no declaration by exactly one bit (new bits {bits})")
-    bit = bits[0]
     statements = statements_in_scope(source, added)
     mutants = []
     for statement in statements:
@@ -441,6 +507,11 @@ def draw(source, patch):
         for kind, fault, text in faults:
             mutants.append(Mutant(len(mutants) + 1, statement.path, statement.number, statement.origin, kind, fault,
                                   text))
+    if connections:
+        for path, number, kind, fault, text in connection_faults(source, added, module_files):
+            mutants.append(Mutant(len(mutants) + 1, path, number, "added", kind, fault, text))
+    if not mutants:
+        fail(f"{patch} gives no mutant")
     return mutants, bit, sum(len(lines) for lines in added.values())
 
 
@@ -508,12 +579,51 @@ def judge_run(log_path):
     return "crashed", lines[-1] if lines else "empty log"
 
 
-def run_mutant(mutant, folder, changed, runs, make, timeout):
-    bench = folder / "bench"
-    command = [make, "--no-print-directory", f"BENCH_DESIGN={folder / 'design.json'}",
-               f"BENCH_RTL_LIST={folder / 'files.f'}", f"BENCH_DIR={bench}", "bench-checks"]
-    environment = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS")}
+def bench_command(make, design, files, bench, checks, top=None):
+    command = [make, "--no-print-directory", f"BENCH_DESIGN={design}", f"BENCH_RTL_LIST={files}",
+               f"BENCH_DIR={bench}"]
+    if checks:
+        command.append(f"BENCH_CHECKS={checks}")
+    if top:
+        command.append(f"BENCH_TOP={top}")
+    return command + ["bench-checks"]
+
+
+def run_mutant(mutant, folder, changed, runs, make, timeout, checks=None, extra=None):
+    # The design's bench, then the extra bench where one is given, each in a make of its own
+    benches = [(folder / "bench", runs, bench_command(make, folder / "design.json", folder / "files.f",
+                                                      folder / "bench", checks), "")]
+    if extra and mutant.extra:
+        extra_path, extra_design = extra
+        top = extra_design["bench"]["top"]
+        benches.append((folder / "bench_extra", extra_design["bench"]["plusargs"],
+                        bench_command(make, extra_path, folder / "files.f", folder / "bench_extra", checks, top),
+                        extra_label(top)))
     started = time.monotonic()
+    output = ""
+    for _, _, command, _ in benches:
+        remaining = timeout - (time.monotonic() - started)
+        if remaining <= 0:
+            remaining = 1
+        part, status = run_make(command, remaining)
+        output += part
+        if status == "timed out":
+            (folder / "make.log").write_text(output)
+            mutant.seconds = time.monotonic() - started
+            mutant.status = "timed out"
+            mutant.message = f"no verdict within {timeout} s"
+            return
+    mutant.seconds = time.monotonic() - started
+    (folder / "make.log").write_text(output)
+    judge_mutant(mutant, output, benches, changed)
+
+
+def extra_label(top):
+    return f"+bench={top} "
+
+
+def run_make(command, timeout):
+    environment = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS")}
     process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                env=environment, start_new_session=True)
     try:
@@ -527,31 +637,30 @@ def run_mutant(mutant, folder, changed, runs, make, timeout):
             os.killpg(process.pid, signal.SIGKILL)
             output, _ = process.communicate()
         output += f"\npatch_mutants: stopped after {timeout} s\n"
-        (folder / "make.log").write_text(output)
-        mutant.seconds = time.monotonic() - started
-        mutant.status = "timed out"
-        mutant.message = f"no verdict within {timeout} s"
-        return
-    mutant.seconds = time.monotonic() - started
-    (folder / "make.log").write_text(output)
+        return output, "timed out"
+    return output, "ended"
 
-    if re.search(r"^bench: FAIL", output, re.M) or not (bench / "obj" / "bench").exists():
-        build_log = bench / "build.log"
-        errors = [line for line in build_log.read_text(errors="replace").splitlines()
-                  if line.startswith("%Error")] if build_log.exists() else []
-        mutant.status = "not built"
-        last = output.strip().splitlines()[-1] if output.strip() else "no output"
-        mutant.message = errors[0] if errors else last
-        return
+
+def judge_mutant(mutant, output, benches, changed):
+    for bench, _, _, _ in benches:
+        if re.search(r"^bench: FAIL", output, re.M) or not (bench / "obj" / "bench").exists():
+            build_log = bench / "build.log"
+            errors = [line for line in build_log.read_text(errors="replace").splitlines()
+                      if line.startswith("%Error")] if build_log.exists() else []
+            mutant.status = "not built"
+            last = output.strip().splitlines()[-1] if output.strip() else "no output"
+            mutant.message = errors[0] if errors else last
+            return
 
     # Judge every run by its log, and require make's verdict on each
     outcomes = []
-    for plusargs in runs:
-        name = run_name(plusargs)
-        outcome, message = judge_run(bench / f"bench_checks.{name}.log")
-        if not re.search(rf"^bench_checks: (PASS|FAIL), {re.escape(name)}\b", output, re.M):
-            outcome, message = "not run", "make gave no verdict"
-        outcomes.append((plusargs, outcome, message))
+    for bench, runs, _, label in benches:
+        for plusargs in runs:
+            name = run_name(plusargs)
+            outcome, message = judge_run(bench / f"bench_checks.{name}.log")
+            if not re.search(rf"^bench_checks: (PASS|FAIL), {re.escape(name)}\b", output, re.M):
+                outcome, message = "not run", "make gave no verdict"
+            outcomes.append((label + plusargs, outcome, message))
     broken = [item for item in outcomes if item[1] not in ("caught", "passed")]
     caught = [item for item in outcomes if item[1] == "caught"]
     mutant.caught_by = [plusargs for plusargs, _, _ in caught]
@@ -637,6 +746,13 @@ def main():
     parser.add_argument("--list", action="store_true", help="print the mutants and stop")
     parser.add_argument("--fault", action="store_true",
                         help="run the bad inputs instead: the unmutated copy, and a swap against a blind bench")
+    parser.add_argument("--connections", action="store_true",
+                        help="also fault the input connections on the added lines, and allow a patch that widens "
+                             "no declaration")
+    parser.add_argument("--models", help="files list of the simulation models, for the ports of their modules")
+    parser.add_argument("--checks", help="bench files for BENCH_CHECKS, in place of the bench build's own")
+    parser.add_argument("--extra-bench", help="design file of a second bench, built on each copy and run as well")
+    parser.add_argument("--blind-fault", help="mutant to run against the blind bench, in place of the first bit swap")
     options = parser.parse_args()
     started = time.monotonic()
     root = Path.cwd()
@@ -652,10 +768,23 @@ def main():
     equivalents = {} if options.fault else read_equivalents(Path(options.known))
 
     # Draw the faults
-    mutants, bit, added_count = draw(source, options.patch)
-    log(f"{options.patch} adds {added_count} lines, new bit {bit}; {len(mutants)} mutants on "
+    module_files = [str(path) for path in source_files]
+    if options.models:
+        module_files += [line.split("//")[0].strip() for line in Path(options.models).read_text().splitlines()
+                         if line.split("//")[0].strip()]
+    mutants, bit, added_count = draw(source, options.patch, options.connections, module_files)
+    bit_text = "no new bit" if bit is None else f"new bit {bit}"
+    log(f"{options.patch} adds {added_count} lines, {bit_text}; {len(mutants)} mutants on "
         f"{len({(m.path, m.line) for m in mutants})} lines")
     log(f"runs ({len(runs)} of {len(all_runs)}): {'; '.join(runs)}")
+    extra = None
+    if options.extra_bench:
+        extra_design = json.loads(Path(options.extra_bench).read_text())
+        extra = (options.extra_bench, extra_design)
+        runs_extra = [extra_label(extra_design["bench"]["top"]) + run for run in extra_design["bench"]["plusargs"]]
+        log(f"extra bench {extra_design['bench']['top']}: {'; '.join(extra_design['bench']['plusargs'])}")
+    else:
+        runs_extra = []
     if options.list:
         for mutant in mutants:
             print(f"{mutant.number:03d} {mutant.origin:<8} {mutant.kind:<20} {mutant.key}\n    {mutant.text.strip()}")
@@ -667,15 +796,21 @@ def main():
 
     # The bad inputs replace the draw when the check itself is tested
     if options.fault:
-        swaps = [mutant for mutant in mutants if mutant.kind == "bit swapped"]
-        if not swaps:
-            fail("the draw holds no bit swap to run against the blind bench")
+        if options.blind_fault:
+            swaps = [mutant for mutant in mutants if mutant.key == options.blind_fault]
+            if not swaps:
+                fail(f"the draw holds no mutant '{options.blind_fault}' to run against the blind bench")
+        else:
+            swaps = [mutant for mutant in mutants if mutant.kind == "bit swapped"]
+            if not swaps:
+                fail("the draw holds no bit swap to run against the blind bench")
         lines = (source / mutants[0].path).read_text().splitlines()
         unmutated = Mutant(1, mutants[0].path, mutants[0].line, "planted", "unmutated copy",
                            "unmutated copy of the patched RTL", lines[mutants[0].line - 1])
         blind = swaps[0]
+        # The blind bench also goes without the extra checks and the extra bench, which would catch it otherwise
         blind = Mutant(2, blind.path, blind.line, "planted", "blind bench", f"{blind.fault}, bench checks emptied",
-                       blind.text, bench=blind_bench(design, out))
+                       blind.text, bench=blind_bench(design, out), checks="", extra=False)
         mutants = [unmutated, blind]
 
     control = Mutant(0, mutants[0].path, mutants[0].line, "control", "control", "patched RTL unchanged", None)
@@ -686,7 +821,8 @@ def main():
         folder, changed = make_copy(mutant, source, source_files, out, design, runs, root)
         if mutant is not control and mutant.text is not None:
             (folder / "fault.txt").write_text(f"{mutant.key}\n{mutant.kind}\n{mutant.text.strip()}\n")
-        run_mutant(mutant, folder, changed or mutant is control, runs, options.make, options.timeout)
+        checks = options.checks if mutant.checks is None else mutant.checks
+        run_mutant(mutant, folder, changed or mutant is control, runs, options.make, options.timeout, checks, extra)
         if mutant is control:
             mutant.status = "passed" if mutant.status == "survived" else mutant.status
         if mutant.status == "survived" and mutant.key in equivalents:
@@ -723,9 +859,12 @@ def main():
             errors.append(f"listed as equivalent but caught: {key}")
 
     kinds = sorted({mutant.kind for mutant in mutants}, key=lambda kind: KINDS.index(kind) if kind in KINDS else 99)
-    report = [f"Mutants of {options.patch} on {source}, new bit {bit}",
+    report = [f"Mutants of {options.patch} on {source}, {bit_text}",
               f"runs ({len(runs)} of {len(all_runs)} in {options.design}):"]
     report += [f"  {run}" for run in runs]
+    if runs_extra:
+        report.append(f"runs of the extra bench in {options.extra_bench}:")
+        report += [f"  {run}" for run in runs_extra]
     report.append("")
     report.append(f"{'kind':<22}{'mutants':>8}{'caught':>8}{'equivalent':>12}{'survived':>10}{'other':>9}")
     for kind in kinds + ["all"]:
@@ -735,7 +874,7 @@ def main():
         report.append(f"{kind:<22}{len(group):>8}{counts[0]:>8}{counts[1]:>12}{counts[2]:>10}{others:>9}")
     report.append("")
     report.append("catches  run")
-    for run in runs:
+    for run in runs + runs_extra:
         report.append(f"{sum(run in mutant.caught_by for mutant in mutants):>7}  {run}")
     report.append("")
     for mutant in mutants:

@@ -14,6 +14,7 @@ BENCH_ONES_RUNS ?= "+verilator+rand+reset+1 +test=readback +seed=3" \
 	"+verilator+rand+reset+2 +verilator+seed+6 +test=regs +seed=2"
 BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
 BENCH_CHECKS := tb/coua_eqa_checks.sv
+BENCH_TOP ?= coua_eqa_tb
 BENCH_RTL = $(shell sed -e 's@//.*@@' $(BENCH_RTL_LIST))
 BENCH_MODELS = $(shell cat $(BENCH_MODEL_LIST))
 
@@ -26,7 +27,7 @@ $(BENCH_DIR)/obj/bench: $(BENCH_DESIGN) $(BENCH_RTL_LIST) $(BENCH_MODEL_LIST) $(
 	@echo "bench: building with $(BENCH_CHECKS), log in $(BENCH_DIR)/build.log"
 	$(SIM_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 		-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
-		--Mdir $(BENCH_DIR)/obj --top-module coua_eqa_tb -o bench \
+		--Mdir $(BENCH_DIR)/obj --top-module $(BENCH_TOP) -o bench \
 		$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BENCH_CHECKS) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -n 20 $(BENCH_DIR)/build.log; echo "bench: FAIL, the bench did not build"; exit 1; }
 
