@@ -34,6 +34,7 @@ include scripts/checks.mk
 include tb/bench.mk
 ifneq ($(wildcard flow/physical.mk),)
 include scripts/analysis.mk
+include scripts/power.mk
 include eco/clamp_count/eco.mk
 include grade/1g25/grade.mk
 include spare/spare.mk
