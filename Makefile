@@ -42,6 +42,8 @@ include scripts/spare.mk
 include scripts/mask.mk
 include eco/clamp_irq/irq.mk
 include eco/clamp_irq/mutants.mk
+include lp/lp.mk
+include lp/bench.mk
 endif
 
 .PHONY: synth equiv clean
@@ -95,15 +97,17 @@ own-checks:
 	if [ $$status -eq 0 ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL"; fi; exit $$status
 
 # Release 1.0, release 1.1 (the CLAMP_COUNT ECO on release 1.0's layout), the 1.25 GHz grade, the production
-# base and release 1.4 (the clamp interrupt in metal on the base), or those named in SIGNOFF_DESIGNS. The layouts
-# of release 1.0, the grade and the base are built two at a time, then the designs are signed off one at a time.
+# base, release 1.4 (the clamp interrupt in metal on the base) and release 1.5 (the low-power layout), or those
+# named in SIGNOFF_DESIGNS. The layouts of release 1.0, the grade, the base and release 1.5 are built two at a
+# time, then the designs are signed off one at a time.
 # The ECOs of releases 1.1 and 1.4 are built during the first sign-off, and each design's own checks run during
 # the next sign-off, with their output in $(SIGNOFF_LOGS).
-# ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, SPARE_SIGNOFF_FLAGS and IRQ_SIGNOFF_FLAGS pass flags to the sign-off of
-# release 1.1, the grade, the base and release 1.4.
-SIGNOFF_DESIGNS ?= 1.0 1.1 1g25 spare irq
+# ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, SPARE_SIGNOFF_FLAGS, IRQ_SIGNOFF_FLAGS and LP_SIGNOFF_FLAGS pass flags
+# to the sign-off of release 1.1, the grade, the base, release 1.4 and release 1.5.
+SIGNOFF_DESIGNS ?= 1.0 1.1 1g25 spare irq lp
 SIGNOFF_BUILDS := $(if $(filter 1.0 1.1,$(SIGNOFF_DESIGNS)),release-1.0-build) \
-	$(if $(filter 1g25,$(SIGNOFF_DESIGNS)),grade-1g25-build) $(if $(filter spare irq,$(SIGNOFF_DESIGNS)),spare-build)
+	$(if $(filter 1g25,$(SIGNOFF_DESIGNS)),grade-1g25-build) $(if $(filter spare irq,$(SIGNOFF_DESIGNS)),spare-build) \
+	$(if $(filter lp,$(SIGNOFF_DESIGNS)),lp-build)
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 .PHONY: release-1.0-build release-1.0-signoff-run release-1.0-signoff
 
@@ -125,7 +129,7 @@ own_checks_behind = { $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).l
 
 signoff:
 	@for design in $(SIGNOFF_DESIGNS); do \
-		case $$design in 1.0|1.1|1g25|spare|irq) ;; *) echo "signoff: no design $$design, name 1.0, 1.1, 1g25, spare or irq"; exit 1;; esac; \
+		case $$design in 1.0|1.1|1g25|spare|irq|lp) ;; *) echo "signoff: no design $$design, name 1.0, 1.1, 1g25, spare, irq or lp"; exit 1;; esac; \
 	done
 	$(MAKE) --no-print-directory -j 2 $(SIGNOFF_BUILDS)
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
@@ -152,6 +156,8 @@ signoff:
 			irq) wait $$irq || { tail -n 20 $(SIGNOFF_LOGS)/irq-build.log; echo "signoff: release 1.4's ECO build FAIL"; status=1; }; \
 				$(MAKE) --no-print-directory eco-clamp-irq-signoff-run || status=1; \
 				$(call own_checks_behind,eco-clamp-irq-checks) checks="$$checks eco-clamp-irq-checks";; \
+			lp) $(MAKE) --no-print-directory lp-signoff-run || status=1; \
+				$(call own_checks_behind,lp-checks) checks="$$checks lp-checks";; \
 		esac; \
 	done; \
 	wait; \

@@ -58,6 +58,14 @@ Targets
      - the production base: synthesis, layout with spare cells, spare report and hand-off folder ``build/spare/handoff``
    * - ``make spare-<target>``
      - any target above on the base, for example ``spare-place`` or ``spare-views``
+   * - ``make lp-build``
+     - release 1.5, the low-power configuration: its patched sources, synthesis, layout with the macro clock gates and spare cells, spare report and hand-off folder ``build/lp/handoff``
+   * - ``make lp-<target>``
+     - any target above on release 1.5's layout, for example ``lp-place`` or ``lp-gated-pins-cts``
+   * - ``make lp-checks``
+     - release 1.5's own checks: every check of the base, the gated pins, the gate checker in the benches and its planted fault, the gates' mutants, the macro model's read hold, the gate activity and the idle power
+   * - ``make lp-signoff``
+     - release 1.5's sign-off, then its own checks
    * - ``make spare-report``
      - the spare report on every stage and the final DEF, and the picture of the spare groups
    * - ``make spare-signoff``
@@ -96,6 +104,8 @@ Continuous integration
      - synthesis, spare insertion and placement with the supply gate, the floorplan and scan check (8 chains, spare flops left out) and the spare report through placement
    * - Release 1.4
      - the fix's patches applied on release 1.1's, the patched model's tests, ``signoff --only lock,design,bench``; the mapping step is left out, because its recipe taps nets of the base's final layout, which CI does not build
+   * - Release 1.5
+     - the gates' patch applied on release 1.4's, the patched model's tests, ``signoff --only lock,design,bench``; its layout, own checks and mutants run in ``make lp-signoff`` and ``make signoff``, outside CI
 
 CI ends with a count of passed and failed checks. These are the times of ``.ci/run``
 from a fresh clone with an empty ``HOME``:

@@ -154,7 +154,7 @@ SCENE_MIX_DIR := $(ANALYSIS_DIR)/scene_mix
 SCENE_MIX_TOLERANCE_PS := 0.01
 SCENE_MIX_ALONE := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
 
-scene_mix_session = $(CHECK_ENV) SCENE_MIX_MODES="$(1)" SCENE_MIX_CORNERS="$(2)" SCENE_MIX_TABLE=$(SCENE_MIX_DIR)/$(3).csv \
+scene_mix_session = $(CHECK_ENV) SCENE_MIX_SETTINGS=$(PHYSICAL_FLOW)/settings/cts.tcl SCENE_MIX_MODES="$(1)" SCENE_MIX_CORNERS="$(2)" SCENE_MIX_TABLE=$(SCENE_MIX_DIR)/$(3).csv \
 	$(PNR) scripts/scene_mix.tcl > $(SCENE_MIX_DIR)/logs/$(3).log 2>&1 && touch $(SCENE_MIX_DIR)/$(3).done &
 
 scene_mix_judge = $(PYTHON) scripts/scene_mix.py --alone $(foreach scene,$(SCENE_MIX_ALONE),$(1)/$(scene).csv) \

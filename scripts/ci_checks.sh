@@ -40,6 +40,10 @@ check eco-function bash -c 'make eco-clamp-count-src && python3 -m pytest -q bui
 check irq-function bash -c 'make eco-clamp-irq-src && make eco-clamp-irq-model-test \
     && signoff run signoff/coua_eqa_clamp_irq.toml --only lock,design,bench -j 6 --out build/signoff/ci-irq-function'
 
+# Release 1.5: the low-power configuration's patched copy, its model and its bench
+check lp-function bash -c 'make lp-src && make lp-model-test \
+    && signoff run signoff/coua_eqa_lp.toml --only lock,design,bench -j 6 --out build/signoff/ci-lp-function'
+
 # The 1.25 GHz grade: its bench at 0.8 ns, and its synthesis and placement with the floorplan and scan targets
 check grade-function signoff run signoff/coua_eqa_1g25.toml --only lock,design,bench -j 6 --out build/signoff/ci-grade-function
 check grade-placement make grade-1g25-place grade-1g25-check-floorplan

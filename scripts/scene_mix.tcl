@@ -5,6 +5,11 @@
 # and hold slack of each capture clock, so that a comparison can show whether loading the
 # other scenes changes what one scene sees.
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+
+# load the scenes as the layout's repair stages do, a mode for each corner where its settings say so
+if {[info exists ::env(SCENE_MIX_SETTINGS)] && $::env(SCENE_MIX_SETTINGS) ne ""} {
+  source $::env(SCENE_MIX_SETTINGS)
+}
 set modes $::env(SCENE_MIX_MODES)
 set timing_corners $::env(SCENE_MIX_CORNERS)
 set table $::env(SCENE_MIX_TABLE)
@@ -14,11 +19,7 @@ puts "scene_mix: modes $modes at [join $timing_corners {, }] on $::env(CLOCK_DB)
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 define_timing_scenes $modes $timing_corners
-foreach mode $modes {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode [lindex $modes 0]
+propagate_clocks $modes
 read_spef $::env(CLOCK_SPEF)
 
 set file [open $table w]
@@ -27,6 +28,9 @@ set rows 0
 foreach mode $modes {
   foreach corner $timing_corners {
     set scene ${mode}_[string tolower $corner]
+    if {[llength [timing_mode_names $mode]] > 1} {
+      select_mode $mode $corner
+    }
     foreach delay {min max} {
       # the worst path of every path group, kept per capture clock, between registers and on the port paths
       # Port budgets count from a register that the constraints pick when they are read, so they are kept apart.
