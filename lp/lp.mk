@@ -54,7 +54,8 @@ $(LP_FLOW)/copied: $(wildcard flow/*.tcl flow/*.py flow/settings/*.tcl) $(LP_SET
 	@touch $@
 
 LP_VARS := BUILD=$(LP_BUILD) PHYSICAL_FLOW=$(LP_FLOW) RTL_LIST=$(LP_RTL_LIST) RESET_RTL_LIST=$(LP_RTL_LIST) \
-	SPARE_CELLS=1
+	SPARE_CELLS=1 SPARE_LIST=$(LP_BUILD)/place/spare_cells.txt SPARE_STATE=$(LP_BUILD)/spare_report/state_11_eco.txt \
+	SPARE_DEF=$(LP_BUILD)/final/$(DESIGN_TOP).def SPARE_FAULTS_DIR=$(LP_BUILD)/spare_report/faults
 LP_MAKE = $(MAKE) --no-print-directory $(LP_VARS)
 
 .PHONY: lp-prepare lp-build lp-placement-checks
@@ -64,6 +65,14 @@ lp-prepare: $(LP_SRC)/applied $(LP_FLOW)/copied
 # any release target on the low-power layout, for example make lp-place
 lp-%: lp-prepare
 	$(LP_MAKE) $*
+
+# the spare report on the final state and DEF alone, as built
+.PHONY: lp-spare-report-final
+
+lp-spare-report-final:
+	$(PYTHON) scripts/spare_report.py --list $(LP_BUILD)/place/spare_cells.txt \
+		--state $(LP_BUILD)/spare_report/state_11_eco.txt --def $(LP_BUILD)/final/$(DESIGN_TOP).def \
+		--report $(LP_BUILD)/spare_report/spare_report_final.rpt
 
 # layout, views, hand-off folder and spare report
 lp-build: lp-prepare
