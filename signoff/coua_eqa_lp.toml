@@ -128,7 +128,7 @@ needs = ["build/lp/final/coua_eqa.v", "build/lp/place/scan_chains.txt"]
 [[fault]]
 name = "spare_moved"
 build = "python3 tests/faults/move_spare.py build/lp/final/coua_eqa.def"
-command = "make lp-report-final"
+command = "make lp-spare-report-final"
 says = "spare_report: FAIL"
 needs = ["build/lp/final/coua_eqa.def", "build/lp/place/spare_cells.txt", "build/lp/spare_report/state_11_eco.txt"]
 
