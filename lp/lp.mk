@@ -184,3 +184,13 @@ lp-idle-power: $(LP_SRC)/applied $(IRQ_SRC)/applied
 	$(MAKE) --no-print-directory idle-power $(IRQ_POWER_VARS) POWER_OUT=$(LP_POWER_DIR)/idle_1_4
 	$(MAKE) --no-print-directory idle-power $(LP_POWER_VARS) POWER_OUT=$(LP_POWER_DIR)/idle \
 		IDLE_REFERENCE=$(LP_POWER_DIR)/idle_1_4/idle_power.json
+
+# picture of the macros with their clock gates and pin buffers, committed as doc/coua_eqa_lp_gates.png
+.PHONY: lp-gate-picture
+
+lp-gate-picture: lp-prepare
+	@mkdir -p $(LP_BUILD)/final/logs
+	$(PHYSICAL_ENV) GATE_PICTURE_DEF=$(LP_BUILD)/final/$(DESIGN_TOP).def GATE_PICTURE=$(LP_BUILD)/final/$(DESIGN_TOP)_gates.png \
+		QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) $(LP_FLOW)/gate_picture.tcl > $(LP_BUILD)/final/logs/gate_picture.log 2>&1 \
+		|| { tail -n 5 $(LP_BUILD)/final/logs/gate_picture.log; exit 1; }
+	@grep '^picture: ' $(LP_BUILD)/final/logs/gate_picture.log
