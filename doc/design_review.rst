@@ -407,3 +407,60 @@ found four faults, and the plan carries each fix.
        ones and clears only bits 0 and 1 (sign-off's bench and ``make
        eco-clamp-irq-bench-checks``), *Coua-EQA interface*, section Interrupt, and
        the integration notes
+
+Release 1.5: gated snapshot clocks
+----------------------------------
+
+The plan of the low-power configuration was reviewed once, with the requirements, the
+plan, the released RTL, the clock tree stage and its report, and the Liberty of the
+macro and the clock gate. The review found three faults, and the plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - A gate put straight on the 25 fF macro clock pin takes about 146 ps at SS with
+       a 302 ps slew, which puts ``clk_core`` insertion at 381 ps, its skew at 121 ps
+       and ``scan_clk`` insertion at 432 ps. The clock tree stage that finds the macro
+       pins also stops at a clock gate.
+     - high
+     - Tree, gate, the pin's own ``BUFx12f``, pin. The clock tree stage takes a gate
+       that drives a macro pin alone off the tree with the pin and hangs it ahead of
+       the pin's buffer, fed one tree level nearer the root, so that the pin arrives
+       with its registers.
+     - ``make lp-gated-pins-cts`` before routing and ``make lp-gated-pins`` on the
+       final layout (structure of all 20 pins, each pin's arrival against the
+       registers that launch into it, fails on release 1.4's ungated pins in ``make
+       gated-pins-planted``), ``make lp-check-layout`` (``scan_clk`` insertion 326 ps
+       at SS against the base's 338 ps), sign-off's clocks and electrical checks, in
+       ``runs/014_power_recovery.rst``
+   * - P2
+     - A gate stuck open passes every check: an assertion between the gate's enable
+       and the macro's enable pin can never fire, because both are one register
+       output, sign-off's mutants leave out assertions, and two read gates stuck open
+       still pass the 66 mW goal.
+     - medium
+     - Checks on the gated clock itself: a checker bound to every ``snapshot_ram``
+       (the gated clock rises exactly on the edges with the macro's enable pin high),
+       in the project's own benches and in a mutation check of the gates' lines, and
+       the gate activity check on the final netlist.
+     - ``make lp-gate-checks-planted`` (read gate stuck open), ``make lp-mutants``
+       (24 of 24 caught), ``make lp-gate-activity`` and ``make
+       lp-gate-activity-planted`` (read gate of plane 3 tied open, found alone)
+   * - P3
+     - ``ram_raddr`` and ``ram_ren`` are rising-edge ``clk_core`` flops into the
+       macro's 50 ps hold check, so an ``rclk`` 30 ps late fails hold by about 17 ps
+       at SS on 8 nets to 80 pins, in both modes. The plan also had the write side's
+       direction reversed.
+     - low
+     - The ``rclk`` pins are balanced to their registers by feeding each gate one
+       tree level nearer the root, and the read address and enable hold is listed
+       among the limits at risk at every corner in both modes.
+     - the worst hold at the 80 read pins in ``make lp-gated-pins`` (+75.6, +36.5 and
+       +14.3 ps at SS, TT and FF in both modes), sign-off's hold at SS and FF and
+       ``make lp-check-layout``'s TT hold, in ``runs/014_power_recovery.rst``

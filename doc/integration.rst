@@ -182,6 +182,64 @@ flat timing within 0.86 ps. The scan chains are 1,222 to 1,225 flops long, chain
 holding the two new flops, so a test program for the base must take the fix's chain
 list (``build/eco/clamp_irq/final/scan_chains.txt``).
 
+Release 1.5: gated snapshot clocks
+----------------------------------
+
+Release 1.5, ``coua_eqa_lp``, is release 1.4's function laid out again at the same
+outline, macro slots, pins and pin order, with each snapshot macro's ``wclk`` and
+``rclk`` behind a clock gate of its own (*Coua-EQA specification*, section Gated
+snapshot clocks). Nothing changes at the ports: its LEF pins equal release 1.1's in
+name, layer and place (``make lp-check-lef-pins``), the register map is release 1.4's,
+and the port budgets are the release's. ``make lp-build`` builds its folder in
+``build/lp/handoff`` with the base's files, the spare list among them. Its scan chains
+differ from the base's, so a test program must take ``build/lp/place/scan_chains.txt``.
+
+The gates change the power that you budget for. On the locked workload at TT sign-off
+gives 55.1 mW, against 88.9 mW for release 1.4, and with the engine stopped after
+reset and the DSP port streaming the block takes 27.3 mW, against 78.5 mW for release
+1.4 (``make lp-idle-power``, run 037). Both rest on the macro's typical-only view,
+which charges 1.345 pJ on each clock edge, and on the fixed 2.0 mW per macro of the
+limits, so they are estimates. The static drop on the workload is 0.56% of the supply on the worse rail, against 1.08%
+for release 1.4.
+
+Sign-off of release 1.5 (run 037) gives these worst slacks. Its port budgets count from
+reference registers picked by mean clock arrival at each corner, as for every release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - ``func``
+     - +57.6 / +216.5 / +236.7 ps
+     - +12.8 / +6.8 / +4.8 ps
+   * - ``shift``
+     - +795.2 / +825.1 / +841.4 ps
+     - +6.6 / +4.7 / +5.9 ps
+
+The 20 gates sit in the pin channel beside their macros, each ahead of its pin's own
+``BUFx12f``. The clock figures with the macro pins at SS are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, SS
+     - Insertion
+     - Skew
+   * - ``clk_rx``
+     - 236.1 to 266.2 ps
+     - 30.1 ps
+   * - ``clk_core``
+     - 246.4 to 266.8 ps
+     - 20.4 ps
+   * - ``clk_cfg``
+     - 250.3 to 259.8 ps
+     - 9.5 ps
+   * - ``scan_clk`` in ``shift``
+     - 293.8 to 326.1 ps
+     - 32.2 ps
+
 Hand-off views
 --------------
 

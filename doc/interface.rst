@@ -55,7 +55,8 @@ cycles stay the same counts, so on ``clk_core`` and ``clk_cfg`` they take less t
 
 Release 1.3, the production base, has release 1.1's clocks, ports and registers.
 Release 1.4 adds only the interrupt source ``clamp_hit`` (see Interrupt), and
-everything else in this document holds for both.
+everything else in this document holds for both. Release 1.5 is release 1.4 with
+lower power (see Release 1.5).
 
 The AXI4-Lite ports are timed on ``clk_cfg``, which is not an output of the block.
 ``cfg_phase`` tells the integrator which ``clk_core`` edges are ``clk_cfg`` edges: it
@@ -278,7 +279,7 @@ the faster clocks. The DSP and scan budgets are unchanged.
    :header-rows: 1
 
    * - Ports
-     - Budget max / min, releases 1.0, 1.1, 1.3 and 1.4
+     - Budget max / min, releases 1.0, 1.1 and 1.3 to 1.5
      - Budget max / min, 1.25 GHz grade
    * - ``afe_ctle_peak``, ``cfg_phase``
      - 470 / 0 ps
@@ -620,3 +621,26 @@ Bit plane p holds one bit of every symbol: planes 0 to 6 are sample bits 0 to 6,
 planes 7 and 8 are decision bits 0 and 1, and plane 9 is the error sign. Bit i of a
 row is lane i, and row r is the r-th DSP cycle of the window, so the low word (h = 0)
 of row r holds lanes 0 to 31. A read of a plane above 9 returns SLVERR.
+
+
+Release 1.5
+-----------
+
+Release 1.5, ``coua_eqa_lp``, gates the clocks of the snapshot SRAMs inside the block,
+so that each macro is clocked only on the edges on which it is written or read. A
+neighbour sees no difference from release 1.4. The die, the LEF pins and their order
+(``doc/handoff/pin_order.csv``), the clocks, the resets, the DSP, AFE, AXI4-Lite and
+scan protocols and every port budget above are release 1.4's.
+
+The register map is release 1.4's, ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 2
+(``clamp_hit``) included, and ``ID`` reads the same value. The probes under Interrupt
+therefore find release 1.4, and firmware written for release 1.4 runs unchanged.
+Capture and snapshot readback keep their behaviour and timing. A DSP cycle is written
+on the second ``clk_rx`` edge after it is presented, ``CORR_CYCLES`` reads the same
+count, and a ``SNAPSHOT`` read returns the same data, or SLVERR in the same cases,
+within 8 ``clk_cfg`` cycles.
+
+Only the power differs. On the workload at TT the goal is at most 66 mW, against
+release 1.4's 88.9 mW, and with the engine stopped and the DSP port streaming it is at
+most half of release 1.4's figure. The derivation and the measured figures are in
+*Coua-EQA specification*, section Gated snapshot clocks.

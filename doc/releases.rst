@@ -17,7 +17,7 @@ Coua-EQA is released as one configuration per release, each signed off by the
      - ``coua_eqa_lp``
      - clocks of the snapshot macros gated
      - none yet
-     - not yet measured
+     - runs 035 to 037
      - not yet
    * - 1.4
      - ``coua_eqa_clamp_irq``
@@ -301,8 +301,35 @@ are estimates.
 Release 1.5: the low-power configuration
 ----------------------------------------
 
-Release 1.5 is the configuration ``coua_eqa_lp``, in which the clocks of the snapshot
-macros are gated and the design is laid out again. It is in work and not signed off.
+Release 1.5 is the configuration ``coua_eqa_lp``: release 1.4's function with each
+snapshot macro's ``wclk`` and ``rclk`` behind a clock gate of its own, laid out again
+as a production base at release 1.4's outline, macro slots, pins, pin order, spare grid
+and hold plan (`doc/specification.rst <specification.rst>`__, section Gated snapshot
+clocks). ``lp/rtl.patch`` adds the 20 gates to ``snapshot_ram`` on top of release 1.1's
+and release 1.4's patches, and ``make lp-build`` builds the layout in ``build/lp``.
+
+- The clock tree stage takes each gate off the tree with its macro pin and hangs it
+  ahead of the pin's own ``BUFx12f``, fed one tree level nearer the root than the leaf
+  of the nearest register, so that the pin still arrives with its registers.
+- The repair stages read each corner's port budgets in a mode of their own, as
+  sign-off does with one corner loaded, and ``make lp-check-scene-mix`` finds the
+  shared and the single-corner sessions equal on every figure, port paths included.
+- A checker bound to every ``snapshot_ram`` (``tb/snapshot_gate_checks.sv``), the
+  gates' mutation check, the macro model's read-hold bench, the gate activity check on
+  the final netlist and the gated pins' structure check each fail on a planted fault.
+
+Run 037 (``runs/014_power_recovery.rst``) gave SIGNOFF PASS with the record written and
+passed the own checks: 55.1 mW on the workload against the goal of 66 mW, the idle
+power at 34.8% of release 1.4's, setup +57.6 ps at SS and hold at least +4.7 ps in
+every mode and corner. Release 1.5 has not yet been signed off with the release bars
+in a whole run of all six designs.
+
+.. image:: coua_eqa_lp_gates.png
+   :alt: Release 1.5, run 037: the ten SRAMs in their two columns with the 20 clock gates and pin buffers in the pin channel between them, every other cell and all wiring left out
+   :height: 360
+
+The picture (``make lp-gate-picture``) shows the macros with only their 20 clock gates
+and pin buffers, which sit in the pin channel beside each macro's clock pins.
 
 Release 1.4: the clamp interrupt in metal
 -----------------------------------------

@@ -323,6 +323,7 @@ within 80 ps. Input port
 registers may be clocked slightly early and output port registers slightly late,
 within sign-off's port-register window (30 ps of the mean), to hold the 20 ps and
 -15 ps minimum budgets without delay cells.
+In release 1.5 each macro clock pin is gated (see Gated snapshot clocks).
 
 Eight scan chains of equal length within 10% run from ``scan_in`` to ``scan_out``.
 Chains are ordered by domain, falling-edge flops head them, and a chain crosses a
@@ -1044,3 +1045,266 @@ passes and lists the metal and via layers that changed, which are the fix's mask
 plants an LISD shape and a moved cell in copies of the fix's GDS and requires the
 report to fail on each, naming the change, and requires it to fail on release 1.3's
 GDS compared with itself.
+
+
+Gated snapshot clocks
+---------------------
+
+Release 1.5, ``coua_eqa_lp``, is release 1.4's function with the clocks of the ten
+snapshot SRAMs gated, so that a macro sees a clock edge only when it writes or reads.
+It runs at the release's clocks and keeps the outline, the macro slots, the pins and
+the pin order. It is laid out again as a production base with spare cells, on release
+1.3's floorplan, power grid, spare grid and hold plan. No port, register, latency or
+cycle count changes. It drops into the slot of releases 1.0 to 1.4, which are released
+beside it and still rebuild from the same checkout.
+
+The RTL change is ``lp/rtl.patch``, which make applies after release 1.1's and release
+1.4's patches to a copy under ``build/lp/src`` (``make lp-src``). ``make lp-build``
+builds the layout, the views and the spare report under ``build/lp``. The release is
+signed off with ``signoff/coua_eqa_lp.toml`` against
+``signoff/coua_eqa_lp.limits.toml``, which holds the release's limits and adds a goal
+on the power of the workload.
+
+The macro view charges 1.345 pJ on each edge of ``wclk`` and ``rclk``, whether or not
+the macro writes or reads. In release 1.4 both clocks run free, and the ten macros'
+clock pins take about 51 mW (see Power targets) of the 88.9 mW that sign-off measured
+on the workload at TT (run 030). Most of these edges do no work, because capture and
+correlation never overlap and a stopped engine uses neither port.
+
+Clock gates
+~~~~~~~~~~~
+
+Each ``snapshot_ram`` contains two clock gates (``clock_gate``, an ``ICGx1``), one in
+front of each macro clock pin, 20 in all. The enable of each gate is the register
+output that also drives the macro enable pin that it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate, in ``u_snapshot_mem.plane[P].u_ram`` (P 0 to 9)
+     - Clock
+     - Enable
+     - Opens on
+   * - ``u_write_gate``, drives ``wclk``
+     - ``clk_rx``
+     - ``u_capture.ram_write_enable``, launched on the falling edge, which drives
+       ``wen_in``
+     - the rising edges on which ``wen_in`` is 1, one for each row of a capture
+   * - ``u_read_gate``, drives ``rclk``
+     - ``clk_core``
+     - ``u_row_reader.ram_ren``, launched on the rising edge, which drives ``ren_in``
+     - the rising edges on which ``ren_in`` is 1, for correlation and for readback
+
+A gate samples its enable while its clock is low and passes the next rising edge. The
+write enable is launched half a ``clk_rx`` cycle before the edge that writes, and the
+read enable a whole core cycle before the edge that reads. Each edge that the macro
+uses therefore reaches it, and the gate adds no cycle. A reset of either domain clears
+the enable register, and the gate stays closed from the next edge.
+
+The macro must hold ``rdata_out`` on an edge on which ``ren_in`` is 0. With that
+rule, an edge that the read gate removes and an edge without a read look the same to
+the read data registers, and the gates change no value that the logic sees. The
+simulation model (``sim/fakeregfile_128x64.sv``) loads ``rdata_out`` only when
+``ren_in`` is 1. A testbench of the model alone checks it
+(``make lp-ram-model-check``) with writes and reads, edges with ``ren_in`` low on a
+gated and on a free-running clock, and an unknown read address while ``ren_in`` is
+low.
+
+The test enable of the gates is ``scan_en``, as for every clock gate of the block
+except the ``clk_cfg`` divider's. In ``shift`` the gates are open, and the macros see
+``scan_clk`` as in release 1.4.
+``wen_in`` is still ``write_enable`` ANDed with the inverse of ``scan_en``, which keeps
+scan shift from writing the array.
+
+The gates leave the block's behaviour at the ports as it is in release 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - Correlation of one snapshot
+     - 133 core cycles
+     - 144 core cycles
+   * - DSP cycle at the pins to snapshot write
+     - 2 ``clk_rx`` edges
+     - 3 ``clk_rx`` cycles
+   * - Commit to the FFE port
+     - 4 ``clk_rx`` edges after the bank copy, at most
+     - 5 ``clk_rx`` cycles
+   * - ``SNAPSHOT`` read to ``cfg_rvalid``
+     - within 8 ``clk_cfg`` cycles
+     - 
+
+Ports, registers, reset behaviour and the outcomes of requests are those of
+*Coua-EQA interface*, with ``IRQ_STATUS`` bit 2 as in release 1.4.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The base drives each macro clock pin from a ``BUFx12f`` of its own, because the pin
+is 25 fF. A gate on the pin itself would take about 146 ps at SS with a 300 ps slew,
+which puts ``clk_core`` insertion at about 381 ps, its skew at 121 ps and ``scan_clk``
+insertion at 432 ps. The gate therefore goes ahead of that buffer. From the root
+outward, each macro clock pin is reached through:
+
+1. the domain's tree (``clk_rx`` for ``wclk``, ``clk_core`` for ``rclk``),
+2. the pin's clock gate, placed in the pin channel beside the pin,
+3. the pin's ``BUFx12f``, placed beside the gate,
+4. the macro clock pin.
+
+The gate then drives about 3 fF and adds about 30 ps at SS (15 ps at FF). In the base,
+each pin's buffer is fed like the leaf of the nearest register on the ungated part of
+its tree, so that the pin is clocked with the registers that write and read it. A
+gated pin fed the same way would arrive about 30 ps after those registers. To avoid
+that, the gate takes its clock from a tree net nearer the root, chosen so that the pin
+still arrives with them. Where that can't be done, the offset is carried into the
+checks under Limits at risk.
+
+The clock tree stage takes a clock gate that drives a macro pin alone off the tree
+together with the pin, and hangs it again ahead of the pin's buffer after the trees
+are built. The DSP port registers stay on ungated leaves, because their clock arrival
+sets the DSP port budgets.
+
+Limits at risk
+~~~~~~~~~~~~~~
+
+All limits of release 1.4 hold. The gates move the macro clock pins, and with them
+the figures below. The base's figures are run 026's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Base
+     - Why the gates put it at risk
+     - How it is met
+   * - ``scan_clk`` insertion in ``shift``, 350 ps at SS
+     - 338 ps (lowest 286 ps)
+     - A macro pin that arrives a gate delay late can set a new longest path.
+     - The longest path and each macro pin's arrival are measured with the gates
+       before routing.
+   * - Hold of read address and read enable at the macro, ``func`` and ``shift``,
+       SS, TT and FF
+     - ``ram_raddr`` and ``ram_ren`` have 73 ps clock to output at SS against the
+       macro's 50 ps hold check
+     - The 8 nets reach 80 macro pins. Every picosecond by which ``rclk`` arrives
+       after their registers comes off the hold, and at 30 ps late hold fails by
+       about 17 ps at SS before wire.
+     - The ``rclk`` pins are balanced to the registers, or the 8 nets get hold cells
+       ahead of their fanout, under ``clk_core`` and ``scan_clk``.
+   * - Clock gating checks, setup at SS and hold at FF
+     - none in the base
+     - The read enable reaches ten gates over 176 um of macro column in one core
+       cycle, and the write enable has half a ``clk_rx`` cycle, about 500 ps at SS
+       after uncertainty and the gate's setup.
+     - The checks are timed like any register input.
+   * - Skew at most 80 ps and insertion at most 350 ps per domain, over registers
+       and macro pins
+     - ``clk_core`` skew 24.6 ps, insertion 260 ps
+     - A pin 30 ps late takes ``clk_core`` skew to about 55 ps and insertion to
+       about 290 ps.
+     - The clock report measures both with the macro pins, before routing and on
+       the final layout.
+   * - Hold at TT in ``shift`` by the project's own script
+     - +3.9 ps at the DSP input port registers
+     - Any change of the ``scan_clk`` tree moves the thinnest hold of the block.
+     - The margin must not get thinner, and the run record gives the reason where
+       it does.
+
+A later ``rclk`` also delays the read data, which comes off the setup of the read
+registers (about 500 ps of slack). Write data and write address are launched on the
+falling edge of ``clk_rx``, so a later ``wclk`` adds to their setup and takes from
+their hold, and both have about half a cycle.
+
+The repair stages of this layout read the port budgets of each corner as sign-off
+does. A session that loads all scenes at once counts them from a reference register
+picked once per mode, which differed from the single-corner reading by up to 14.1 ps
+of hold (run 034).
+
+Checks on the gated clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate stuck open (for example with its test enable tied to 1) changes no value at any
+port, because the macro still writes only with ``wen_in`` and reads only with
+``ren_in``. The testbench can't see it. An assertion that compares the gate's enable
+with the macro's enable pin can never fire, because both are the same register output.
+The power goal hides it as well, because a read gate stuck open costs only about
+1.7 mW (see Power targets) and two of them still pass 66 mW. Two checks of the
+project's own therefore look at the gated clock itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Requirement
+     - Where it runs
+   * - Gated clock checker, bound to each ``snapshot_ram``
+       (``tb/snapshot_gate_checks.sv``)
+     - On each rising edge of the ungated clock, the gated clock rises when the
+       macro's enable pin (``wen_in`` or ``ren_in``) is 1 and stays low otherwise.
+       With ``scan_en`` high it follows the ungated clock. The checker reports the
+       edges that it checked and fails when it checked none.
+     - The project's benches of the release, and a mutation check of the
+       gates' lines, as for release 1.4's new lines.
+   * - Gate activity check
+     - In the power run's activity on the final netlist, each of the 20 gates has as
+       many rising edges at its output as rising edges of its ungated clock with its
+       macro's enable pin high. A missing gate, a differing count or an activity file
+       that can't be read fails.
+     - The final netlist with its parasitics.
+
+Each check must be seen to fail on a planted fault that ties one gate open. The locked
+testbench stays as it is, and the checker is a separate file bound into it.
+
+Power targets
+~~~~~~~~~~~~~
+
+Sign-off's ``power_mw`` on the locked workload at TT, the whole run with all clocks at
+their periods, must be at most 66 mW. With the engine stopped after reset and the DSP
+port streaming, the power measured by the project's own script on a window of a locked
+bench run must be at most half of release 1.4's, measured the same way. The figures
+below are estimates, because the macro view has one typical corner and the 2.0 mW per
+macro is a planning figure.
+
+A free-running macro clock costs two edges of 1.345 pJ in each cycle, 2.69 pJ. At
+830.08 MHz that is 2.69 pJ x 830.08 MHz = 2.23 mW per macro for ``wclk``, and at
+1.0625 GHz it is 2.69 pJ x 1.0625 GHz = 2.86 mW per macro for ``rclk``. The ten
+macros' clock pins take 10 x (2.23 + 2.86) mW = 50.9 mW in release 1.4. With the fixed
+2.0 mW per macro of the limits (20.0 mW) and about 1.6 mW on the data pins, that gives
+the 72.5 mW of SRAM power that sign-off measured on the base (run 027). The logic
+takes the other 16.4 mW of release 1.4's 88.9 mW (run 030).
+
+A gated pin costs its clock's figure times its duty, the share of edges on which its
+enable is high. At a write duty dw and a read duty dr, the ten macros' clock pins take
+10 x (2.23 dw + 2.86 dr) mW. The workload is estimated at dw = 0.52 and dr = 0.41,
+which gives 10 x (1.16 + 1.17) mW = 23.3 mW. The workload power then falls to
+88.9 - 50.9 + 23.3 = 61.3 mW, and the 4.7 mW under the goal covers the power of the
+gates themselves and the error of the duty estimate. A write gate stuck open adds
+2.23 x (1 - dw) = 1.1 mW, and a read gate 2.86 x (1 - dr) = 1.7 mW.
+
+With the engine stopped, neither port is used. In release 1.4 the macros then take
+50.9 + 20.0 = 70.9 mW, about 36 W over the switch's 512 lanes. In release 1.5 no edge
+reaches a macro and they take the fixed 20.0 mW. With L the power of the stopped
+logic, the target 20.0 + L <= (70.9 + L) / 2 holds for L up to 30.9 mW, against about
+16 mW for the logic on the workload. Leakage is negligible at TT, so the release
+changes no threshold.
+
+Measured on release 1.4's final layout (run 035), sign-off's 88.9 mW on the workload
+splits into 72.5 mW in the macros (52.5 mW of clock and data pins and the fixed
+20.0 mW), 3.5 mW in the clock tree, 8.3 mW sequential and 4.7 mW combinational. By unit,
+the CTLE statistics take 4.1 mW, the correlator 2.9 mW, the row reader 2.6 mW and the
+capture unit 1.7 mW. Over the whole workload run each macro writes on 39.4% of the
+``clk_rx`` edges (2,176 of 5,523) and reads on 30.8% of the ``clk_core`` edges (2,176
+of 7,058). These duties are lower than the per-iteration figures above, because the
+run begins and ends idle, so the gated workload is estimated at about 55.6 mW before
+the gates' own power. The DSP port registers and their 33 clock leaves take 1.36 mW on
+the workload (1.5%) and 1.37 mW in the idle window of release 1.5 (5%), which is too
+little to justify gating them in this release.
+
+The idle power is measured by ``make idle-power`` (``scripts/idle_power.py`` and
+``scripts/idle_power.tcl``) on the window of the locked workload run between the first
+DSP cycle of channel data and the write of ``CTRL`` that starts adaptation (389.1 to
+408.5 ns). There the engine is stopped after reset and the DSP port streams. Release
+1.4 takes 78.5 mW in that window, so the target for release 1.5 is at most 39.3 mW.

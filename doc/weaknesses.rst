@@ -3,8 +3,7 @@ Known weaknesses
 
 These are the known weaknesses of the released designs of Coua-EQA. Those of the design,
 its bench and its constraints apply to every release, and the others are listed under
-the release that has them. Release 1.5 is in work, and its weaknesses are not listed
-yet. `releases.rst <releases.rst>`__ describes each release.
+the release that has them. `releases.rst <releases.rst>`__ describes each release.
 
 Every release
 -------------
@@ -49,6 +48,33 @@ Every release
   grade's scan inputs at TT the repair could see +7.33 ps where the corner has
   +2.59 ps. Sign-off and the own checks read each corner alone and pass; the stages
   are unchanged, because a change would alter the released layouts.
+
+Release 1.5
+-----------
+
+- Power with the gates rests on the macro's typical-only view, which charges every
+  clock edge, so the workload and idle figures are estimates.
+- The idle window of the locked workload run, from the first DSP cycle of channel data
+  to the write of ``CTRL``, is 19.4 ns long (16 ``clk_rx`` and 20 ``clk_core``
+  cycles), so its clock rates are off by up to 0.3%. The idle stretch at the end of the
+  run is longer but not after reset, and was not measured.
+- Sign-off keeps only each pin's toggle rate, so the gate activity check runs the
+  workload on the final netlist itself and compares each gate's count with sign-off's
+  rate. The two runs differ at power-up, where the enable registers are high for about
+  2 ns before reset acts.
+- Each gate is fed a fixed one tree level nearer the root (``cts_macro_gate_levels``),
+  not by measured arrival. At SS on the final layout ``rclk`` arrives -2.8 to +6.3 ps
+  from its launching registers and ``wclk`` +3.6 to +19.6 ps from the write registers,
+  which launch half a cycle earlier.
+- The repair stages read each corner's constraints while the session lists only that
+  corner's scene (``read_corner_sdc`` renames the scene list for the time of the read),
+  which rests on how the constraints' mean-arrival procedure finds the scenes. At TT and
+  FF its pick can differ from a one-corner session's among registers as near the mean.
+- The locked bench never raises ``scan_en``, so the gates in ``shift`` are checked only
+  by the bench of one ``snapshot_ram`` (``tests/ram_model/snapshot_ram_tb.sv``).
+- In the workload the read gates open 2,176 times, as often as the write gates, so no
+  look-ahead row read beyond the 128 rows of each snapshot was seen. This was noticed
+  and not traced.
 
 Release 1.4
 -----------

@@ -37,3 +37,6 @@ run,commit,lanes,stage,wns_clk_core_ns,wns_clk_rx_ns,wns_clk_cfg_ns,tns_ns,hold_
 032,27d6f28,64,timing,,,,,,,,,,shift TT hold of dsp_error[17] on run 031's base and fix against four budget references: layouts agree within 0.03 ps per reference; sign-off's references 1.6 ps apart explain +5.2 against +6.7 ps
 033,56fffcd,64,sign-off,,,,,,,,,,release 1.0 layout of run 031: signoff --only faults 5 of 5 caught in 667 s; views_corner_mix (FF model written with the SS cells loaded after FF) caught by the views check
 034,778c215,64,timing,,,,,,,,,,run 031 layouts of all five designs: each scene alone against all six scenes in one session; between registers equal within 0.0000 ps; port budgets differ by up to 18.5 ps setup and 14.1 ps hold
+035,809f592,64,sign-off,,,,,,,,,,release 1.4 layout of run 031: signoff --only power 88.889 mW (macros 72.477); port duty write 39.40% read 30.83%; idle power 78.514 mW on the workload's window after reset; DSP port registers 1.36 mW
+036,0b5c151,64,route,0.053,,,0.000,0.0059,36,0,50758,7909,layout A (flow of the working tree before 179245a): 20 macro clock gates hung ahead of each pin's buffer one tree level up; rclk -3.6 to +9.9 ps from its registers before routing; budgets one reference for all corners
+037,33e4ecd,64,sign-off,0.058,,,0.000,0.0047,34,0,50714,7905,layout B: budgets read per corner; scene mix equal on every figure; SIGNOFF PASS with --record on the third run (first two: spare_moved fault's command); 55.147 mW; idle 27.322 mW (34.8%); own checks PASS

@@ -71,6 +71,24 @@ coua_eqa_clamp_irq,setup_slack_ns,0.046024
 coua_eqa_clamp_irq,synth_cells,42495
 coua_eqa_clamp_irq,timed_endpoints,41603
 coua_eqa_clamp_irq,wire_length_um,381684
+coua_eqa_lp,bench_commit_edges_max,3
+coua_eqa_lp,bench_cycles,133
+coua_eqa_lp,bench_iterations,16
+coua_eqa_lp,bench_snapshot_cycles,133
+coua_eqa_lp,bench_trigger_to_row0_cycles,1
+coua_eqa_lp,cell_area_um2,7904.66
+coua_eqa_lp,core_area_um2,18374.4
+coua_eqa_lp,die_area_um2,18790.8
+coua_eqa_lp,excepted_endpoints,818
+coua_eqa_lp,exceptions,30
+coua_eqa_lp,hold_slack_ns,0.004713
+coua_eqa_lp,max_delays_ns,1.2411
+coua_eqa_lp,period_ns,0.9411
+coua_eqa_lp,power_mw,55.1469
+coua_eqa_lp,setup_slack_ns,0.057632
+coua_eqa_lp,synth_cells,42545
+coua_eqa_lp,timed_endpoints,41643
+coua_eqa_lp,wire_length_um,377908
 coua_eqa_spare,bench_commit_edges_max,3
 coua_eqa_spare,bench_cycles,133
 coua_eqa_spare,bench_iterations,16

@@ -9,10 +9,10 @@ AXI4-Lite. It is one flat ASAP7 partition of about 50,000 instances, on three
 functional clocks (`clk_rx`, `clk_core`, `clk_cfg`) and a scan clock, in the modes
 `func` and `shift`.
 
-<img src="doc/coua_eqa_clamp_irq.png" alt="Release 1.4, run 029: the SRAM columns, the 26 used spare cells, the base cells on the 55 edited nets and those nets' wires, every other cell and wire left out" height="360">
+<img src="doc/coua_eqa_lp.png" alt="Release 1.5, run 037: the routed layout with the two SRAM columns on the west side, the pin channel between them and the standard-cell core to the east" height="360">
 
-The picture shows release 1.4's layout from run 029 (`make eco-clamp-irq-picture`)
-with the SRAM columns, the used spare cells and the nets that the metal fix edited.
+The picture shows release 1.5's routed layout from run 037 (`make lp-final`), with the
+two SRAM columns on the west side and the standard-cell core to the east.
 
 ## Status
 
@@ -24,8 +24,11 @@ signed it off again with the release bars from a fresh clone of its release comm
 layouts. `make signoff` signs off these five designs, and `tb/pending` is empty.
 
 Release 1.5 is the low-power configuration `coua_eqa_lp`, with the clocks of the
-snapshot macros gated and the design laid out again. It is in work and **not signed
-off**, and none of its figures has been measured yet.
+snapshot macros gated and the design laid out again. Its layout passed sign-off with
+the record written (run 037) and its own checks (`make lp-checks`), and takes 55.1 mW
+on the workload against a goal of 66 mW, and 34.8% of release 1.4's idle power. It
+has **not** yet been signed off with the release bars in a whole run of all six
+designs from a fresh clone, so it is not released.
 
 [doc/releases.rst](doc/releases.rst) describes every release with the figures of
 each, and [doc/weaknesses.rst](doc/weaknesses.rst) lists the known weaknesses.
@@ -35,30 +38,31 @@ each, and [doc/weaknesses.rst](doc/weaknesses.rst) lists the known weaknesses.
 Figures that rest on the SRAM's typical-only abstract (its timing, power and the IR
 drop) are estimates. [runs/](runs/) has the records.
 
-| Target | Limit | Release 1.5 | Release 1.4, runs 029 and 030 | By |
+| Target | Limit | Release 1.5, run 037 | Release 1.4, runs 029 and 030 | By |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, `func` | slack >= 0 | not yet measured | +46.0 ps (`clk_core`) | sign-off |
-| Hold at SS / FF, both modes | slack >= 0 | not yet measured | +7.8 / +5.1 ps | sign-off |
-| Hold at TT, both modes | slack >= 0 | not yet measured | +3.9 ps (`shift`), +11.0 ps (`func`) | `scripts/hold_tt.tcl` |
-| Skew, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 80 ps | not yet measured | 49.6 / 24.6 / 6.6 ps | `scripts/clock_report.tcl` |
-| Skew over all flops in `shift` (SS) | 80 ps | not yet measured | 51.6 ps | `scripts/clock_report.tcl` |
-| Insertion, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 350 / 350 / 420 ps | not yet measured | 281 / 260 / 245 ps | `scripts/clock_report.tcl` |
-| Insertion of `scan_clk` in `shift` (SS) | 350 ps | not yet measured | 338 ps | `scripts/clock_report.tcl` |
-| Hold buffers, routed database | 8% of cell area | not yet measured | 1.81% (2,145 cells, 143.1 um2) | `scripts/hold_buffers.tcl` |
-| Hold buffers at the DSP input port registers | 51.3 um2 (half of release 1.0's) | not yet measured | the base's 46.99 um2, one cell each | `scripts/hold_buffer_groups.py` |
-| SLVT cells | 25% | not yet measured | 0.21% | `scripts/vt_share.py` |
-| Starting utilization | 54% | not yet measured | the base's 53.95% (59.15% placed with spares) | `scripts/check_floorplan.py` |
-| Outline, die area | 2:1, 18,790 to 18,791 um2 | not yet measured | 96.93 x 193.86 um, 18,790.8 um2 | sign-off goal |
-| Routing layers | M1 to M7 | not yet measured | M1 to M7, 0 router violations | sign-off |
-| Static IR drop per rail, 2.0 mW per macro | 3% | not yet measured | 0.83% VDD, 1.08% VSS (estimate) | sign-off |
-| Scan chains, lengths within 10% | 8 | not yet measured | 8 of 1,222 to 1,225 flops, unused spare flops left out | `scripts/check_floorplan.py` |
-| Port to SRAM write | 3 `clk_rx` cycles | not yet measured | 2 edges (by structure) | `rtl/capture.sv` assertion |
-| Commit to FFE port | 5 `clk_rx` cycles | not yet measured | 3 edges in simulation | bench `test=latency` |
-| Snapshot correlation | 144 core cycles | not yet measured | 133 cycles | bench `test=workload` |
-| Size | about 50,000 instances | not yet measured | 50,713 placed cells, 42,495 synthesized | sign-off |
-| Coverage, lines / branches | 90% | not yet measured | 98.8% / 98.0% | sign-off |
-| Mutants caught, all / control | 85% / 70% | not yet measured | 100% / 85%, and 41 of 43 on the new lines (2 equivalent) | sign-off, `make eco-clamp-irq-mutants` |
-| Power on the workload at TT | 66 mW, release 1.5 only | not yet measured | 88.9 mW (estimate) | sign-off |
+| Setup at SS, 5% OCV, `func` | slack >= 0 | +57.6 ps | +46.0 ps (`clk_core`) | sign-off |
+| Hold at SS / FF, both modes | slack >= 0 | +6.6 / +4.8 ps | +7.8 / +5.1 ps | sign-off |
+| Hold at TT, both modes | slack >= 0 | +10.5 ps (`shift`), +5.6 ps (`func`); sign-off's TT: +4.7 / +6.8 ps | +3.9 ps (`shift`), +11.0 ps (`func`) | `scripts/hold_tt.tcl` |
+| Skew, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 80 ps | 30.1 / 20.4 / 9.5 ps | 49.6 / 24.6 / 6.6 ps | `scripts/clock_report.tcl` |
+| Skew over all flops in `shift` (SS) | 80 ps | 32.2 ps | 51.6 ps | `scripts/clock_report.tcl` |
+| Insertion, `clk_rx` / `clk_core` / `clk_cfg` (SS) | 350 / 350 / 420 ps | 266 / 267 / 260 ps | 281 / 260 / 245 ps | `scripts/clock_report.tcl` |
+| Insertion of `scan_clk` in `shift` (SS) | 350 ps | 326 ps | 338 ps | `scripts/clock_report.tcl` |
+| Hold buffers, routed database | 8% of cell area | 1.67% (2,017 cells, 131.1 um2) | 1.81% (2,145 cells, 143.1 um2) | `scripts/hold_buffers.tcl` |
+| Hold buffers at the DSP input port registers | 51.3 um2 (half of release 1.0's) | 48.95 um2 | the base's 46.99 um2, one cell each | `scripts/hold_buffer_groups.py` |
+| SLVT cells | 25% | 0.16% | 0.21% | `scripts/vt_share.py` |
+| Starting utilization | 54% | 53.96% (59.06% placed with spares) | the base's 53.95% (59.15% placed with spares) | `scripts/check_floorplan.py` |
+| Outline, die area | 2:1, 18,790 to 18,791 um2 | 96.93 x 193.86 um, 18,790.8 um2 | 96.93 x 193.86 um, 18,790.8 um2 | sign-off goal |
+| Routing layers | M1 to M7 | M1 to M7, 0 router violations | M1 to M7, 0 router violations | sign-off |
+| Static IR drop per rail, 2.0 mW per macro | 3% | 0.56% on the worse rail (estimate) | 0.83% VDD, 1.08% VSS (estimate) | sign-off |
+| Scan chains, lengths within 10% | 8 | 8 of 1,223 to 1,224 flops, unused spare flops left out | 8 of 1,222 to 1,225 flops, unused spare flops left out | `scripts/check_floorplan.py` |
+| Port to SRAM write | 3 `clk_rx` cycles | 2 edges (by structure, the gate adds none) | 2 edges (by structure) | `rtl/capture.sv` assertion |
+| Commit to FFE port | 5 `clk_rx` cycles | 3 edges in simulation | 3 edges in simulation | bench `test=latency` |
+| Snapshot correlation | 144 core cycles | 133 cycles | 133 cycles | bench `test=workload` |
+| Size | about 50,000 instances | 50,714 placed cells, 42,545 synthesized | 50,713 placed cells, 42,495 synthesized | sign-off |
+| Coverage, lines / branches | 90% | 98.8% / 98.0% | 98.8% / 98.0% | sign-off |
+| Mutants caught, all / control | 85% / 70% | 100% / 85%, and 24 of 24 on the gates' connections | 100% / 85%, and 41 of 43 on the new lines (2 equivalent) | sign-off, `make lp-mutants`, `make eco-clamp-irq-mutants` |
+| Power on the workload at TT | 66 mW, release 1.5 only | 55.1 mW (estimate) | 88.9 mW (estimate) | sign-off |
+| Idle power, engine stopped after reset, DSP streaming (TT) | half of release 1.4's, release 1.5 only | 27.3 mW, 34.8% of 78.5 mW (estimate) | 78.5 mW (estimate) | `make lp-idle-power` |
 | ECO cells added / removed / moved, nets rerouted | each ECO's goals | not an ECO | 0 / 0 / 0 (goals 0), 55 nets (goal at most 70) | sign-off goals |
 
 ## Tools
