@@ -141,8 +141,13 @@ from a fresh clone with an empty ``HOME``:
      - 931 s
      - 13 / 0
      - nothing else running
+   * - ``7dc16d9``, release 1.5 signed off with the record
+     - 874 s
+     - 14 / 0
+     - the builds and sign-off of a fresh clone's release 1.5 run
 
-A whole ``make signoff`` builds release 1.0, the grade and the base two at a time, then
-signs off the five designs one at a time, with the ECOs of releases 1.1 and 1.4 built
-during release 1.0's sign-off and each design's own checks during the next sign-off.
+A whole ``make signoff`` builds release 1.0, the grade, the base and release 1.5 two at a
+time, then signs off the six designs one at a time, with the ECOs of releases 1.1 and
+1.4 built during release 1.0's sign-off and each design's own checks during the next
+sign-off.
 Each sign-off takes 25 to 40 minutes.

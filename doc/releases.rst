@@ -74,7 +74,7 @@ Releases 1.0 (commit ``a0fae5b``), 1.1 (commit ``e7b3717``), 1.2 (commit ``00270
 1.3 (commit ``81b6eed``) still rebuild the same databases: in run 031 the final DEFs
 kept their recorded checksums (release 1.0 run 013's ``13d0d831``, the grade run 023's
 ``bdb35f19``, the base run 026's ``c8b747b2``, release 1.4 run 029's ``4a4c3d5f``; release
-1.1's is ``aadebb6b`` on two machines). ``make signoff`` signs off all five designs, and
+1.1's is ``aadebb6b`` on two machines). ``make signoff`` signs off all five designs and release 1.5, and
 ``tb/pending`` is empty. Known weaknesses are listed in `weaknesses.rst <weaknesses.rst>`__.
 
 Targets and results

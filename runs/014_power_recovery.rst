@@ -232,6 +232,18 @@ constraints again after the parasitics moved the own script to +7.6 ps in ``shif
 +9.7 ps in ``func``, no nearer sign-off's figures on both, so the script was left as
 it is and the difference is listed as a weakness.
 
+Released designs rebuilt
+------------------------
+
+The clock tree, routing and closure stages and the scene set-up changed for this
+release (commit ``179245a``), but only where a gate drives a macro pin or
+``timing_budgets_per_corner`` is set. In the checkout of run 037, on this machine,
+every released layout was rebuilt with the changed stages, and each final DEF kept its
+recorded checksum (SHA-256 prefixes): release 1.0 ``13d0d831`` (run 013), the grade
+``bdb35f19`` (run 023), the base ``c8b747b2`` (run 026) and release 1.4 ``4a4c3d5f``
+(run 029). Release 1.1's DEF is ``aadebb6b`` again, the same on a third machine, and
+becomes its recorded checksum. Release 1.5's layout B has ``63068aa4``.
+
 Notes
 -----
 

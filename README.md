@@ -21,7 +21,8 @@ base) is signed off. Its figures below come from run 029 (own checks, commit
 `238e582`) and run 030 (sign-off with the record written, commit `2da2aa8`). Run 031
 signed it off again with the release bars from a fresh clone of its release commit
 `12c4470`, together with releases 1.0 to 1.3, and the own checks passed on all five
-layouts. `make signoff` signs off these five designs, and `tb/pending` is empty.
+layouts. `make signoff` builds and signs off these five designs and release 1.5
+(`SIGNOFF_DESIGNS` picks fewer), and `tb/pending` is empty.
 
 Release 1.5 is the low-power configuration `coua_eqa_lp`, with the clocks of the
 snapshot macros gated and the design laid out again. Its layout passed sign-off with
