@@ -18,7 +18,7 @@ Coua-EQA is released as one configuration per release, each signed off by the
      - clocks of the snapshot macros gated
      - none yet
      - runs 035 to 037
-     - not yet
+     - run 038, alone
    * - 1.4
      - ``coua_eqa_clamp_irq``
      - the clamp interrupt in metal on the production base
@@ -321,8 +321,10 @@ and release 1.4's patches, and ``make lp-build`` builds the layout in ``build/lp
 Run 037 (``runs/014_power_recovery.rst``) gave SIGNOFF PASS with the record written and
 passed the own checks: 55.1 mW on the workload against the goal of 66 mW, the idle
 power at 34.8% of release 1.4's, setup +57.6 ps at SS and hold at least +4.7 ps in
-every mode and corner. Release 1.5 has not yet been signed off with the release bars
-in a whole run of all six designs.
+every mode and corner. Run 038 built it from a fresh clone and gave SIGNOFF PASS with
+the release bars (32 passed, 7 planted faults caught, record 20 of 20) and its own
+checks passed, in 1 h 35 min. A whole release run of all six designs has not been run
+yet, so release 1.5 has no release commit.
 
 .. image:: coua_eqa_lp_gates.png
    :alt: Release 1.5, run 037: the ten SRAMs in their two columns with the 20 clock gates and pin buffers in the pin channel between them, every other cell and all wiring left out

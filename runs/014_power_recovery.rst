@@ -1,10 +1,11 @@
-Runs 035 to 037: gated snapshot clocks
+Runs 035 to 038: gated snapshot clocks
 ======================================
 
 Release 1.5, the configuration ``coua_eqa_lp``, gates each snapshot macro's ``wclk``
 and ``rclk`` so that the macro sees only the edges that it uses. Run 035 measured
-release 1.4 before any change, run 036 was the first layout with the gates, and run
-037 is the layout that was signed off. Every macro figure rests on the SRAM's
+release 1.4 before any change, run 036 was the first layout with the gates, run 037
+is the layout that was signed off with the record written, and run 038 signed it off
+with the release bars from a fresh clone. Every macro figure rests on the SRAM's
 typical-only view and the fixed 2.0 mW per macro of the limits, so the power figures
 are estimates.
 
@@ -231,6 +232,26 @@ reference before it reads the parasitics and uses the flow's extraction. Reading
 constraints again after the parasitics moved the own script to +7.6 ps in ``shift`` and
 +9.7 ps in ``func``, no nearer sign-off's figures on both, so the script was left as
 it is and the difference is listed as a weakness.
+
+Run 038: release 1.5 with the release bars from a fresh clone
+-------------------------------------------------------------
+
+A fresh clone of commit ``7dc16d9``, with ``build/`` empty, ran ``make signoff
+SIGNOFF_DESIGNS=lp LP_SIGNOFF_FLAGS=--release``. It built release 1.5 from its sources,
+signed it off with the release bars and ran its own checks, which built release 1.0,
+release 1.1's views, the base and release 1.4 on the way for the LEF pins, the gated
+pins' planted fault and the idle reference. It took 1 h 35 min::
+
+   PASS  faults       7 of 7 items passed, 588 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS coua_eqa_lp: 32 passed; not applicable: antenna, levels
+   idle_power: PASS, 27.322 mW is 34.8% of the reference 78.514 mW (at most 50%)
+   signoff: lp-checks PASS
+
+Release 1.5's final DEF has layout B's checksum ``63068aa4``, and the layouts built for
+its checks kept theirs: ``13d0d831``, ``aadebb6b``, ``c8b747b2`` and ``4a4c3d5f``. The
+other four designs were not signed off in this run. A whole release run of all six
+designs, with ``check-scene-mix`` inside it for each, has not been run yet.
 
 Released designs rebuilt
 ------------------------

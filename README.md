@@ -25,11 +25,13 @@ layouts. `make signoff` builds and signs off these five designs and release 1.5
 (`SIGNOFF_DESIGNS` picks fewer), and `tb/pending` is empty.
 
 Release 1.5 is the low-power configuration `coua_eqa_lp`, with the clocks of the
-snapshot macros gated and the design laid out again. Its layout passed sign-off with
-the record written (run 037) and its own checks (`make lp-checks`), and takes 55.1 mW
-on the workload against a goal of 66 mW, and 34.8% of release 1.4's idle power. It
-has **not** yet been signed off with the release bars in a whole run of all six
-designs from a fresh clone, so it is not released.
+snapshot macros gated and the design laid out again. Its figures below come from run
+037 (sign-off with the record written and own checks, commit `33e4ecd`'s layout,
+recorded in `7dc16d9`). Run 038 built it from a fresh clone of `7dc16d9` and gave
+SIGNOFF PASS with the release bars, with its own checks passing. It takes 55.1 mW on
+the workload against a goal of 66 mW, and 34.8% of release 1.4's idle power. A whole
+release run of all six designs has **not** been run yet, so release 1.5 has no
+release commit and is not released.
 
 [doc/releases.rst](doc/releases.rst) describes every release with the figures of
 each, and [doc/weaknesses.rst](doc/weaknesses.rst) lists the known weaknesses.
@@ -39,7 +41,7 @@ each, and [doc/weaknesses.rst](doc/weaknesses.rst) lists the known weaknesses.
 Figures that rest on the SRAM's typical-only abstract (its timing, power and the IR
 drop) are estimates. [runs/](runs/) has the records.
 
-| Target | Limit | Release 1.5, run 037 | Release 1.4, runs 029 and 030 | By |
+| Target | Limit | Release 1.5, runs 037 and 038 | Release 1.4, runs 029 and 030 | By |
 |---|---|---|---|---|
 | Setup at SS, 5% OCV, `func` | slack >= 0 | +57.6 ps | +46.0 ps (`clk_core`) | sign-off |
 | Hold at SS / FF, both modes | slack >= 0 | +6.6 / +4.8 ps | +7.8 / +5.1 ps | sign-off |
