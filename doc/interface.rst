@@ -68,7 +68,10 @@ is a ``clk_cfg`` edge.
 Both resets are active low and asserted asynchronously at the port. Inside the block
 each passes a two-stage synchronizer and two more registers, so assertion and release
 are both timed against the domain's clock. All counts below are of rising edges of the
-domain's clock and may be one more when the port changes close to an edge.
+domain's clock and may be one more when the port changes close to an edge. Each count
+gives the edge on which the domain's internal reset changes. Registers take their
+reset values on the next edge, and first load new values on the edge after the one on
+which the logic leaves reset.
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +326,8 @@ Responses are OKAY (``2'b00``) or SLVERR (``2'b10``). SLVERR is returned for an
 address that is not word-aligned, an address outside the map, and the refused
 accesses listed with each register. A refused write changes nothing. A read that
 returns SLVERR has ``cfg_rdata`` = 0. ``cfg_wstrb`` selects the bytes written in
-read-write registers. In ``COMMAND`` and ``TRIGGER`` a bit acts only if its byte is
-strobed.
+read-write registers. In ``COMMAND``, ``TRIGGER`` and ``IRQ_STATUS`` a bit acts only
+if its byte is strobed.
 
 When a read and a write are accepted on the same ``clk_cfg`` edge, the read returns
 the value from before the write. Reads of reserved bits return 0. From release 1.4
@@ -390,7 +393,8 @@ Addresses are byte addresses of 32-bit registers.
      - ``CORR_CYCLES``
      - RO
      - 0
-     - [15:0] core cycles of the last snapshot's correlation
+     - [15:0] core cycles of the last completed correlation (133 at ``LANES`` 64),
+       updated in state 2 when the totals are valid
    * - ``0x0020``
      - ``CAPTURE``
      - RW
@@ -464,7 +468,13 @@ Addresses are byte addresses of 32-bit registers.
      - half h (0 low, 1 high) of row r (0 to 127) of bit plane p (0 to 9)
 
 The ``state`` field reads 0 idle, 1 waiting for a capture, 2 correlating, 3 updating,
-4 committing.
+4 committing. State 2 ends when the CTLE statistics are also complete, 27 core cycles
+after the correlation that ``CORR_CYCLES`` counts, so it lasts 160 core cycles (289 at
+``LANES`` 32).
+
+``snapshot_valid`` is 1 while the snapshot memory holds a complete capture. It rises
+when the engine enters state 2 and falls when the next capture is armed or on a core
+reset. An rx reset leaves it unchanged.
 
 ``CLAMP_COUNT`` exists from release 1.1. Release 1.0 answers SLVERR at ``0x0038``, so
 firmware that serves both reads it once while ``STATUS.busy`` is 0: OKAY means release
@@ -500,11 +510,17 @@ the next capture, and a write during an iteration never changes it.
 After the synchronized ``arm``, the rx side waits ``holdoff`` ``clk_rx`` cycles. With
 ``trigger_mode`` 0 it then starts writing; with ``trigger_mode`` 1 it waits until the
 synchronized ``TRIGGER.level`` is 1. It writes 128 consecutive DSP cycles to rows 0 to
-127 and raises ``done``. A DSP cycle is written to the snapshot memory on the second
+127 and raises ``done``. ``arm`` rises on the ``clk_core`` edge on which the engine
+leaves idle. With ``trigger_mode`` 0, row 0 is the DSP cycle sampled on the
+(``holdoff`` + 4)th ``clk_rx`` edge after ``arm`` rises. With ``trigger_mode`` 1, row 0
+is sampled on the later of the (``holdoff`` + 5)th ``clk_rx`` edge after ``arm`` rises
+and the 3rd ``clk_rx`` edge after the ``clk_cfg`` edge that writes ``TRIGGER.level``
+to 1. Each of these edges may be one later when the signal changes close to a
+``clk_rx`` edge. A DSP cycle is written to the snapshot memory on the second
 ``clk_rx`` edge after it is presented at the pins, within the limit of three.
-``TRIGGER.level`` is cleared by the block when the core sees ``done``, so each software
-capture needs its own trigger. A ``TRIGGER`` write on the same edge as that clear
-wins.
+``TRIGGER.level`` is cleared by the block on the ``clk_cfg`` edge on which ``STATUS``
+first reads state 2, so each software capture needs its own trigger. A ``TRIGGER``
+write on the same edge as that clear wins.
 
 Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -520,7 +536,9 @@ Requests on one resource
        correlator on the snapshot's read port.
    * - ``CTRL.hold`` cleared, or ``COMMAND.start`` written, while a ``SNAPSHOT`` read
        is in progress
-     - The next capture is armed only after that read has returned its data.
+     - The next capture is armed only after ``cfg_rvalid`` of that read has risen. The
+       word stays on ``cfg_rdata`` until the handshake, however long ``cfg_rready``
+       stays low.
    * - ``CORR``, ``HF_ENERGY``, ``LF_ENERGY``, ``LEVEL_SUM``, ``LEVEL_COUNT`` or
        ``CLAMP_COUNT`` read while ``STATUS.busy`` is 1
      - SLVERR. Results are read between iterations, usually with ``CTRL.hold`` set.
@@ -582,11 +600,13 @@ and cleared on the same edge, it stays set. A core reset clears both registers, 
      - Releases
    * - 0
      - ``iteration_done``
-     - the end of an iteration, after its own commit
+     - the end of an iteration, after its own commit, within 20 ns of the rise of
+       ``dsp_coef_commit``
      - all
    * - 1
      - ``commit_done``
-     - the end of a commit started by ``COMMAND.commit``
+     - the end of a commit started by ``COMMAND.commit``, within 20 ns of the rise of
+       ``dsp_coef_commit``
      - all
    * - 2
      - ``clamp_hit``

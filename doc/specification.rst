@@ -57,9 +57,11 @@ synchronizers are wrapper modules (``clock_gate``, ``clock_mux``, ``clock_divide
 in the netlist.
 
 The sizing parameter ``LANES`` is the number of symbols correlated in one core cycle,
-64 or 32. At 64 a row is correlated each core cycle, so a snapshot takes 128 cycles
-plus the pipeline. At 32 a row takes two cycles. ``LANES`` is the value whose first
-synthesis comes nearest 50,000 instances; the figures are in ``runs/``.
+64 or 32. At 64 a row is correlated each core cycle, so the correlation takes 128
+cycles plus the pipeline, 133 in all, within the limit of 144. At 32 a row takes two
+cycles, and the correlation takes 262 cycles, within 256 plus the same 16 cycles of
+pipeline (272). ``LANES`` is the value whose first synthesis comes nearest 50,000
+instances; the figures are in ``runs/``.
 
 Snapshot
 --------
