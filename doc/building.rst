@@ -145,9 +145,13 @@ from a fresh clone with an empty ``HOME``:
      - 874 s
      - 14 / 0
      - the builds and sign-off of a fresh clone's release 1.5 run
+   * - ``7b3a22b``, release 1.5's release commit
+     - 485 s
+     - 14 / 0
+     - nothing else running, on run 039's machine
 
 A whole ``make signoff`` builds release 1.0, the grade, the base and release 1.5 two at a
 time, then signs off the six designs one at a time, with the ECOs of releases 1.1 and
 1.4 built during release 1.0's sign-off and each design's own checks during the next
 sign-off.
-Each sign-off takes 25 to 40 minutes.
+Each sign-off takes 20 to 40 minutes, about 20 in run 039, whose whole run took 2 h 17 min.

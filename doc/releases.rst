@@ -2,7 +2,7 @@ Releases
 ========
 
 Coua-EQA is released as one configuration per release, each signed off by the
-``signoff`` command with the release bars. Release 1.5 is in work.
+``signoff`` command with the release bars. Release 1.5 is the latest.
 
 .. list-table::
    :header-rows: 1
@@ -16,42 +16,50 @@ Coua-EQA is released as one configuration per release, each signed off by the
    * - 1.5
      - ``coua_eqa_lp``
      - clocks of the snapshot macros gated
-     - none yet
+     - ``7b3a22b``
      - runs 035 to 037
-     - run 038, alone
+     - runs 038 (alone) and 039
    * - 1.4
      - ``coua_eqa_clamp_irq``
      - the clamp interrupt in metal on the production base
      - ``12c4470``
      - runs 029 and 030
-     - run 031
+     - runs 031 and 039
    * - 1.3
      - ``coua_eqa_spare``
      - the production base with spare cells
      - ``81b6eed``
      - runs 026 and 027
-     - runs 028 and 031
+     - runs 028, 031 and 039
    * - 1.2
      - ``coua_eqa_1g25``
      - the 1.25 GHz grade
      - ``0027066``
      - runs 023 and 024
-     - runs 025, 028 and 031
+     - runs 025, 028, 031 and 039
    * - 1.1
      - ``coua_eqa_clamp_count``
      - ``CLAMP_COUNT`` as an ECO on release 1.0
      - ``e7b3717``
      - run 016
-     - runs 018, 025, 028 and 031
+     - runs 018, 025, 028, 031 and 039
    * - 1.0
      - ``coua_eqa``
      - the first release
      - ``a0fae5b``
      - run 012
-     - runs 013, 017, 025, 028 and 031
+     - runs 013, 017, 025, 028, 031 and 039
 
 Sign-off of the released designs
 --------------------------------
+
+Run 039 signed off all six designs, releases 1.0 to 1.5, with the release bars from a
+fresh clone of release 1.5's release commit ``7b3a22b`` on a new machine: ``SIGNOFF
+PASS`` with 32 passed for each, every planted fault caught, the record judged 20 of 20
+for each, the own checks passed on all six layouts, and every final DEF kept its
+recorded checksum (`runs/014_power_recovery.rst <../runs/014_power_recovery.rst>`__).
+The paragraph below gives release 1.4's own sign-off and run 031, the release run of
+releases 1.0 to 1.4.
 
 Release 1.4, the clamp interrupt made in metal on the production base, passes sign-off
 with the release bars from a fresh clone, together with releases 1.0 to 1.3, and every
@@ -323,8 +331,14 @@ passed the own checks: 55.1 mW on the workload against the goal of 66 mW, the id
 power at 34.8% of release 1.4's, setup +57.6 ps at SS and hold at least +4.7 ps in
 every mode and corner. Run 038 built it from a fresh clone and gave SIGNOFF PASS with
 the release bars (32 passed, 7 planted faults caught, record 20 of 20) and its own
-checks passed, in 1 h 35 min. A whole release run of all six designs has not been run
-yet, so release 1.5 has no release commit.
+checks passed, in 1 h 35 min. Release 1.5's release commit is ``7b3a22b`` (commit
+``7dc16d9``'s RTL, bench, layout and sign-off files, with documents changed since). Run
+039 cloned it into an empty folder on a new machine and ran ``make signoff`` with the
+release bars for all six designs: ``SIGNOFF PASS`` with 32 passed for each, every
+planted fault caught (7, 3, 6, 7, 9 and 7), the record judged 20 of 20 for each, the own
+checks, ``check-scene-mix`` among them, passed on all six layouts, and every final DEF
+kept its recorded checksum, in 2 h 17 min
+(`runs/014_power_recovery.rst <../runs/014_power_recovery.rst>`__).
 
 .. image:: coua_eqa_lp_gates.png
    :alt: Release 1.5, run 037: the ten SRAMs in their two columns with the 20 clock gates and pin buffers in the pin channel between them, every other cell and all wiring left out

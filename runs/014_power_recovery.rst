@@ -1,11 +1,12 @@
-Runs 035 to 038: gated snapshot clocks
+Runs 035 to 039: gated snapshot clocks
 ======================================
 
 Release 1.5, the configuration ``coua_eqa_lp``, gates each snapshot macro's ``wclk``
 and ``rclk`` so that the macro sees only the edges that it uses. Run 035 measured
 release 1.4 before any change, run 036 was the first layout with the gates, run 037
-is the layout that was signed off with the record written, and run 038 signed it off
-with the release bars from a fresh clone. Every macro figure rests on the SRAM's
+is the layout that was signed off with the record written, run 038 signed it off
+with the release bars from a fresh clone, and run 039 signed off all six designs with
+the release bars from a fresh clone of the release commit. Every macro figure rests on the SRAM's
 typical-only view and the fixed 2.0 mW per macro of the limits, so the power figures
 are estimates.
 
@@ -250,8 +251,96 @@ pins' planted fault and the idle reference. It took 1 h 35 min::
 
 Release 1.5's final DEF has layout B's checksum ``63068aa4``, and the layouts built for
 its checks kept theirs: ``13d0d831``, ``aadebb6b``, ``c8b747b2`` and ``4a4c3d5f``. The
-other four designs were not signed off in this run. A whole release run of all six
-designs, with ``check-scene-mix`` inside it for each, has not been run yet.
+other four designs were not signed off in this run; run 039 signed off all six.
+
+Run 039: all six designs with the release bars
+----------------------------------------------
+
+Run 039 cloned commit ``7b3a22b`` (commit ``7dc16d9``'s RTL, bench, layout and
+sign-off files, with documents changed since) into an empty folder on a new machine,
+with ``build/`` linked to an empty folder, and ran ``make signoff SIGNOFF_FLAGS=--release
+ECO_SIGNOFF_FLAGS=--release GRADE_SIGNOFF_FLAGS=--release SPARE_SIGNOFF_FLAGS=--release
+IRQ_SIGNOFF_FLAGS=--release LP_SIGNOFF_FLAGS=--release`` with ``signoff`` 1.6d. It built
+the six layouts, signed off the six designs one at a time with the release bars, and ran
+each design's own checks, ``check-scene-mix`` among them, during the next sign-off. It
+exited 0 after 2 h 17 min (2:16:41 of wall-clock time, 10.5 GB at most in one process).
+The lines of its log::
+
+   release 1.0   PASS  frozen 6 of 6, goals 3 of 3, faults 7 of 7, record 20 of 20
+                 SIGNOFF PASS coua_eqa: 32 passed; not applicable: antenna, levels
+   release 1.1   PASS  frozen 7 of 7, goals 8 of 8, faults 3 of 3, record 20 of 20
+                 SIGNOFF PASS coua_eqa_clamp_count: 32 passed; not applicable: antenna, levels
+   grade         PASS  frozen 6 of 6, goals 3 of 3, faults 6 of 6, record 20 of 20
+                 SIGNOFF PASS coua_eqa_1g25: 32 passed; not applicable: antenna, levels
+   base          PASS  frozen 6 of 6, goals 3 of 3, faults 7 of 7, record 20 of 20
+                 SIGNOFF PASS coua_eqa_spare: 32 passed; not applicable: antenna, levels
+   release 1.4   PASS  frozen 7 of 7, goals 8 of 8, faults 9 of 9, record 20 of 20
+                 SIGNOFF PASS coua_eqa_clamp_irq: 32 passed; not applicable: antenna, levels
+   release 1.5   PASS  frozen 6 of 6, goals 4 of 4, faults 7 of 7, record 20 of 20
+                 SIGNOFF PASS coua_eqa_lp: 32 passed; not applicable: antenna, levels
+   signoff: own-checks PASS
+   signoff: eco-clamp-count-checks PASS
+   signoff: grade-1g25-checks PASS
+   signoff: spare-checks PASS
+   signoff: eco-clamp-irq-checks PASS
+   signoff: lp-checks PASS
+
+The figures of each sign-off report (``report.json``, worst over both modes and the
+three corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Power (mW)
+     - Setup slack (ps)
+     - Hold slack (ps)
+     - Final DEF (SHA-256 prefix)
+   * - ``coua_eqa`` (1.0)
+     - 88.847
+     - +63.2
+     - +5.78
+     - ``13d0d831``
+   * - ``coua_eqa_clamp_count`` (1.1)
+     - 88.885
+     - +61.1
+     - +5.85
+     - ``aadebb6b``
+   * - ``coua_eqa_1g25`` (1.2)
+     - 95.294
+     - +61.7
+     - +5.94
+     - ``bdb35f19``
+   * - ``coua_eqa_spare`` (1.3)
+     - 88.886
+     - +45.9
+     - +5.19
+     - ``c8b747b2``
+   * - ``coua_eqa_clamp_irq`` (1.4)
+     - 88.889
+     - +46.0
+     - +5.11
+     - ``4a4c3d5f``
+   * - ``coua_eqa_lp`` (1.5)
+     - 55.147
+     - +57.6
+     - +4.71
+     - ``63068aa4``
+
+Every final DEF kept its recorded checksum. ``check-scene-mix`` passed on all six
+layouts: between registers the shared and the single-corner sessions agree to
+0.0000 ps in each, and the port budgets differ as run 034 found (largest hold / setup
+difference: release 1.0 13.68 / 15.16 ps, release 1.1 14.08 / 15.29 ps, the grade
+7.77 / 18.49 ps, the base 8.32 / 8.07 ps, release 1.4 8.30 / 8.04 ps), except in
+release 1.5, whose repair stages read each corner's budgets, where no figure differs.
+Release 1.5's gate activity check passed (2,177 write and 2,179 read edges per gate)
+and failed, as required, on the gate tied open; its idle power was 27.322 mW, 34.8% of
+release 1.4's. Release 1.4's mutation check on the fix's lines caught 41 of 43 mutants
+(2 equivalent) and failed, as required, on its planted fault. Commit ``7b3a22b`` is
+release 1.5's release commit.
+
+CI (``.ci/run`` from a fresh clone of ``7b3a22b`` with an empty ``HOME``, after the
+run, with nothing else running) passed 14 checks, 0 failed, in 485 s.
 
 Released designs rebuilt
 ------------------------

@@ -41,3 +41,4 @@ run,commit,lanes,stage,wns_clk_core_ns,wns_clk_rx_ns,wns_clk_cfg_ns,tns_ns,hold_
 036,0b5c151,64,route,0.053,,,0.000,0.0059,36,0,50758,7909,layout A (flow of the working tree before 179245a): 20 macro clock gates hung ahead of each pin's buffer one tree level up; rclk -3.6 to +9.9 ps from its registers before routing; budgets one reference for all corners
 037,33e4ecd,64,sign-off,0.058,,,0.000,0.0047,34,0,50714,7905,layout B: budgets read per corner; scene mix equal on every figure; SIGNOFF PASS with --record on the third run (first two: spare_moved fault's command); 55.147 mW; idle 27.322 mW (34.8%); own checks PASS
 038,7dc16d9,64,sign-off,0.058,,,0.000,0.0047,,0,50714,7905,fresh clone; make signoff SIGNOFF_DESIGNS=lp with --release: SIGNOFF PASS 32 passed; faults 7/7; record 20/20; lp-checks PASS; DEF 63068aa4; 1 h 35 min
+039,7b3a22b,64,sign-off,0.058,,,0.000,0.0047,,0,50714,7905,fresh clone on a new machine; all six designs with --release: SIGNOFF PASS for each (32 passed); faults 7/3/6/7/9/7 caught; records 20/20; own checks and check-scene-mix PASS on all six; DEFs 13d0d831 aadebb6b bdb35f19 c8b747b2 4a4c3d5f 63068aa4; 2 h 17 min; figure columns are release 1.5's

@@ -16,22 +16,22 @@ two SRAM columns on the west side and the standard-cell core to the east.
 
 ## Status
 
-Release 1.4 (`coua_eqa_clamp_irq`, the clamp interrupt made in metal on the production
-base) is signed off. Its figures below come from run 029 (own checks, commit
-`238e582`) and run 030 (sign-off with the record written, commit `2da2aa8`). Run 031
-signed it off again with the release bars from a fresh clone of its release commit
-`12c4470`, together with releases 1.0 to 1.3, and the own checks passed on all five
-layouts. `make signoff` builds and signs off these five designs and release 1.5
-(`SIGNOFF_DESIGNS` picks fewer), and `tb/pending` is empty.
+Release 1.5 (`coua_eqa_lp`, the low-power configuration, with the clocks of the
+snapshot macros gated and the design laid out again) is signed off, and its release
+commit is `7b3a22b`. Its figures below come from run 037 (sign-off with the record
+written and own checks, commit `33e4ecd`'s layout, recorded in `7dc16d9`). It takes
+55.1 mW on the workload against a goal of 66 mW, and 34.8% of release 1.4's idle
+power. Run 039 cloned `7b3a22b` into an empty folder on a new machine and ran `make
+signoff` with the release bars: SIGNOFF PASS for all six designs, releases 1.0 to 1.5
+(32 passed each, every planted fault caught, the record judged 20 of 20), the own
+checks passed on all six layouts, and every final DEF kept its recorded checksum, in
+2 h 17 min. `make signoff` builds and signs off the six designs (`SIGNOFF_DESIGNS`
+picks fewer), and `tb/pending` is empty.
 
-Release 1.5 is the low-power configuration `coua_eqa_lp`, with the clocks of the
-snapshot macros gated and the design laid out again. Its figures below come from run
-037 (sign-off with the record written and own checks, commit `33e4ecd`'s layout,
-recorded in `7dc16d9`). Run 038 built it from a fresh clone of `7dc16d9` and gave
-SIGNOFF PASS with the release bars, with its own checks passing. It takes 55.1 mW on
-the workload against a goal of 66 mW, and 34.8% of release 1.4's idle power. A whole
-release run of all six designs has **not** been run yet, so release 1.5 has no
-release commit and is not released.
+Release 1.4 (`coua_eqa_clamp_irq`, the clamp interrupt made in metal on the production
+base, release commit `12c4470`) is the previous release. Its figures below come from
+run 029 (own checks, commit `238e582`) and run 030 (sign-off with the record written,
+commit `2da2aa8`).
 
 [doc/releases.rst](doc/releases.rst) describes every release with the figures of
 each, and [doc/weaknesses.rst](doc/weaknesses.rst) lists the known weaknesses.
@@ -41,7 +41,7 @@ each, and [doc/weaknesses.rst](doc/weaknesses.rst) lists the known weaknesses.
 Figures that rest on the SRAM's typical-only abstract (its timing, power and the IR
 drop) are estimates. [runs/](runs/) has the records.
 
-| Target | Limit | Release 1.5, runs 037 and 038 | Release 1.4, runs 029 and 030 | By |
+| Target | Limit | Release 1.5, runs 037 to 039 | Release 1.4, runs 029 and 030 | By |
 |---|---|---|---|---|
 | Setup at SS, 5% OCV, `func` | slack >= 0 | +57.6 ps | +46.0 ps (`clk_core`) | sign-off |
 | Hold at SS / FF, both modes | slack >= 0 | +6.6 / +4.8 ps | +7.8 / +5.1 ps | sign-off |
@@ -112,7 +112,7 @@ design and how long it took.
 | `constraints/` | SDC of `func` and `shift`, sign-off's input, and the grade's in `constraints/1g25/` |
 | `grade/` | the 1.25 GHz grade: make include, settings and design file |
 | `spare/` | the production base: make include, settings and design file |
-| `lp/` | release 1.5, in work: make include, design file and RTL patch |
+| `lp/` | release 1.5: make include, design file and RTL patch |
 | `flow/` | layout stages, closure ECO and views, and their settings |
 | `eco/` | the functional ECO stage, the metal-only fix's mapping, timing and final stages, and each ECO's patches, design file and make include |
 | `scripts/` | the project's own checks and analyses |
